@@ -1,0 +1,184 @@
+#!/usr/bin/env python3
+# Reference model self-check
+
+import fractions
+import itertools
+import pathlib
+import random
+import sys
+
+import numpy
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import gemv_model as model
+
+failures = []
+
+
+def expect(condition, message):
+    if not condition:
+        failures.append(message)
+        print(f"    FAIL {message}")
+    return condition
+
+
+def sylvester(size):
+    matrix = numpy.array([[1]], dtype=numpy.int64)
+    while matrix.shape[0] < size:
+        matrix = numpy.block([[matrix, matrix], [matrix, -matrix]])
+    return matrix
+
+
+def reference_scale(value):
+    return max(-2048, min(2047, round(fractions.Fraction(value, 8))))
+
+
+def check_transform(rng):
+    hadamard = sylvester(model.PAIR)
+    vectors = [[rng.randrange(-128, 129) for _ in range(model.PAIR)] for _ in range(300)]
+    vectors += [[128] * model.PAIR, [-128] * model.PAIR]
+    vectors += [list(128 * hadamard[row]) for row in (0, 1, 63, 64, 77, 127)]
+    for vector in vectors:
+        wanted = list(hadamard @ numpy.array(vector, dtype=numpy.int64))
+        if not expect(model.wht_128(vector) == wanted, f"WHT differs from H_128 x for {vector[:4]}..."):
+            return
+
+    # Run sign flip, transform and scaling against exact rationals
+    for _ in range(100):
+        elements = [rng.randrange(-128, 128) for _ in range(model.PAIR)]
+        first_signs = rng.getrandbits(64)
+        second_signs = rng.getrandbits(64)
+        flipped = numpy.array([-x if ((first_signs | second_signs << 64) >> i) & 1 else x
+                               for i, x in enumerate(elements)], dtype=numpy.int64)
+        wanted = [reference_scale(int(y)) for y in hadamard @ flipped]
+        total, difference = model.rotate_pair(elements[:64], elements[64:], first_signs, second_signs)
+        if not expect(total + difference == wanted, "rotated pair differs from rounded H_128 x"):
+            return
+
+    # Check the stage widths of the plan at the extreme input
+    widths = (10, 11, 12, 13, 14, 15)
+    for values in ([128] * model.BEAT, [-128] * model.BEAT):
+        for stride, width, stage in zip(model.IN_BEAT_STRIDES, widths, model.in_beat_stages(values)):
+            limit = 1 << (width - 1)
+            expect(all(-limit <= v < limit for v in stage), f"stride {stride} output exceeds {width} bits")
+    expect(max(abs(v) for v in model.wht_128([128] * model.PAIR)) == 16384, "pair stage peak is not 16384")
+
+
+def check_rounding():
+    cases = [
+        (4, 0), (12, 2), (20, 2), (28, 4),
+        (-4, 0), (-12, -2), (-20, -2), (-28, -4),
+        (3, 0), (5, 1), (-3, 0), (-5, -1), (8, 1), (-8, -1), (0, 0),
+        (16372, 2046), (16379, 2047), (16380, 2047), (16384, 2047),
+        (-16380, -2048), (-16384, -2048), (-16388, -2048),
+    ]
+    for value, wanted in cases:
+        expect(model.scale(value) == wanted, f"scale({value}) = {model.scale(value)}, expected {wanted}")
+    expect(model.round_shift(16380) == 2048, "16380 / 8 does not round to 2048 before saturation")
+    expect(model.round_shift(-12) == -2, "-12 / 8 does not round to -2")
+
+    # Sweep the whole pair stage range
+    mismatches = [y for y in range(-16384, 16385) if model.scale(y) != reference_scale(y)]
+    expect(not mismatches, f"rounding differs from exact half-to-even at {mismatches[:5]}")
+
+
+def check_table():
+    table = model.MAGNITUDE_TABLE
+    norms = [model.squared_norm_quarters(entry) / 4 for entry in table]
+    expect(len(table) == 256, f"table has {len(table)} entries")
+    expect(len(set(table)) == len(table), "table entries repeat")
+    expect(table[0] == (0,) * 8, "entry 0 is not all halves")
+    expect(sum(norm <= 10 for norm in norms) == 227, "table does not hold 227 entries of norm^2 <= 10")
+    expect(all(norm == 12 for norm in norms[227:]), "entries 227 to 255 are not of norm^2 12")
+
+    # Check the order by norm and then by packed value
+    orders = [(model.squared_norm_quarters(entry), model.table_word(entry)) for entry in table]
+    expect(all(a < b for a, b in zip(orders, orders[1:])), "table is not in ascending order")
+
+    # Count the vectors ahead of the last entry over the whole space
+    last = orders[-1]
+    ahead = sum(1 for entry in itertools.product(range(4), repeat=8)
+                if (model.squared_norm_quarters(entry), model.table_word(entry)) < last)
+    expect(ahead == 255, f"{ahead} vectors precede the last entry, expected 255")
+
+    # Compare entries worked out by hand
+    expect(table[1] == (1, 0, 0, 0, 0, 0, 0, 0), "entry 1 is wrong")
+    expect(table[9] == (1, 1, 0, 0, 0, 0, 0, 0), "entry 9 is wrong")
+    expect(table[37] == (2, 0, 0, 0, 0, 0, 0, 0), "entry 37 is wrong")
+    expect(table[101] == (2, 1, 0, 0, 0, 0, 0, 0), "entry 101 is wrong")
+
+
+def check_lattice():
+    bad_points = []
+    bad_weights = []
+    for code in range(1 << 16):
+        point = model.lattice_point_halves(code)
+        if not (all(c & 1 for c in point) and sum(point) % 4 == 0):
+            bad_points.append(code)
+        weights = model.decode_code(code)
+        if not all(w & 1 and -15 <= w <= 15 for w in weights):
+            bad_weights.append(code)
+    expect(not bad_points, f"{len(bad_points)} codes decode outside E8, first {bad_points[:4]}")
+    expect(not bad_weights, f"{len(bad_weights)} codes give a weight that is even or out of range")
+
+
+def check_hand_worked_code():
+    # Index 101 is (2, 1, 0, 0, 0, 0, 0, 0), magnitude sum odd
+    cases = [
+        (0x0065, [11, 7, 3, 3, 3, 3, 3, -1]),
+        (0x8065, [9, 5, 1, 1, 1, 1, 1, -3]),
+        (0x0165, [-9, 7, 3, 3, 3, 3, 3, 3]),
+        (0x8165, [-11, 5, 1, 1, 1, 1, 1, 1]),
+        (0x0265, [11, -5, 3, 3, 3, 3, 3, 3]),
+        (0x8265, [9, -7, 1, 1, 1, 1, 1, 1]),
+        (0x0365, [-9, -5, 3, 3, 3, 3, 3, -1]),
+        (0x8365, [-11, -7, 1, 1, 1, 1, 1, -3]),
+        (0x4065, [11, 7, 3, 3, 3, 3, -1, 3]),
+        (0xC065, [9, 5, 1, 1, 1, 1, -3, 1]),
+        (0x7F65, [-9, -5, -1, -1, -1, -1, -1, 3]),
+        (0xFF65, [-11, -7, -3, -3, -3, -3, -3, 1]),
+    ]
+    for code, wanted in cases:
+        weights = model.decode_code(code)
+        expect(weights == wanted, f"code {code:04x} decodes to {weights}, expected {wanted}")
+
+
+def check_dot_product(rng):
+    for _ in range(50):
+        flit = rng.getrandbits(128)
+        activations = [rng.randrange(-2048, 2048) for _ in range(model.BEAT)]
+        weights = numpy.array([model.decode_code((flit >> (16 * (lane // 8))) & 0xFFFF)[lane % 8]
+                               for lane in range(model.BEAT)], dtype=numpy.int64)
+        wanted = int(weights @ numpy.array(activations, dtype=numpy.int64))
+        if not expect(model.beat_sum(flit, activations) == wanted, f"beat sum differs for flit {flit:032x}"):
+            return
+    expect(64 * 64 * 15 * 2048 < 1 << 27, "a 4096-element row can exceed 28 bits")
+    expect(model.result_word(3, -1) == 0x003FFFFFFFF, "result packing of a negative sum is wrong")
+    expect(model.result_word(4095, -(1 << 31)) == 0xFFF80000000, "result packing at the limits is wrong")
+    expect(model.result_word(0, 5) == 0x00000000005, "result packing of row 0 is wrong")
+
+
+def main():
+    rng = random.Random(7)
+    checks = [
+        ("WHT against H_128", lambda: check_transform(rng)),
+        ("rounding ties and saturation", check_rounding),
+        ("magnitude table rule", check_table),
+        ("E8 membership and weight range of all codes", check_lattice),
+        ("hand-worked code, 12 sign and offset cases", check_hand_worked_code),
+        ("dot product and result packing", lambda: check_dot_product(rng)),
+    ]
+    for name, check in checks:
+        before = len(failures)
+        print(f"check {name}")
+        check()
+        print(f"    {'ok' if len(failures) == before else 'failed'}")
+
+    if failures:
+        print(f"FAIL: {len(failures)} failed expectations")
+        sys.exit(1)
+    print("PASS")
+
+
+if __name__ == "__main__":
+    main()
