@@ -63,8 +63,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=golden",
+      "+test=tiles",
+      "+test=registers",
+      "+test=rounding",
+      "+test=lengths",
+      "+test=gated_reset",
+      "+test=link_reset",
+      "+test=ahb_reset",
+      "+test=resets +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/gemv_model.py",

@@ -310,15 +310,15 @@ module rotation_unit (
   assign ab_wr_data = write_word;
   assign vector_written = write_last;
 
-  // The next pair's second beat never meets a pending difference write
-  write_slots_apart: assert property (@(posedge clk) disable iff (rst) !(second_beat && sum_phase));
-
   // Check the 12-cycle limit from a pair's second beat on the link to its
   // last buffer write. Pairs finish in order, so every pair taken more than
   // 12 cycles ago must have been written.
   logic [11:0] accept_history;
   logic [3:0]  pairs_open;
   logic        pair_written;
+  /* verilator lint_off PROCASSINIT */
+  logic        latency_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   assign pair_written = write_enable & ~sum_phase;
 
@@ -326,12 +326,16 @@ module rotation_unit (
     if (rst) begin
       accept_history <= '0;
       pairs_open <= '0;
+      latency_armed <= 1'b1;
     end else begin
       accept_history <= {accept_history[10:0], pair_accepted};
       pairs_open <= pairs_open + 4'(pair_accepted) - 4'(pair_written);
     end
   end
 
-  rotation_latency: assert property (@(posedge clk) disable iff (rst) pairs_open <= 4'($countones(accept_history)));
+  // Arm the checks at the first reset, since the registers start unknown
+  write_slots_apart: assert property (@(posedge clk) disable iff (rst || !latency_armed) !(second_beat && sum_phase));
+
+  rotation_latency: assert property (@(posedge clk) disable iff (rst || !latency_armed) pairs_open <= 4'($countones(accept_history)));
 
 endmodule
