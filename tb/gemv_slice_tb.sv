@@ -808,7 +808,10 @@ module gemv_slice_tb #(
       rise = fabric_release_edges[i];
       if (r.address_edge >= fall + 3 && r.address_edge <= rise + 2)
         return RELATION_IN_RESET;
-      if (r.address_edge <= rise + 7 && r.done_edge >= fall)
+
+      // A reset of the minimum length has already seen the acknowledge low, so from m+3 on the
+      // fabric reset alone allows no ERROR
+      if (r.address_edge < fall + 3 && r.done_edge >= fall)
         relation = RELATION_TOUCHED;
     end
     foreach (core_reset_starts_ps[i]) begin
@@ -1652,6 +1655,18 @@ module gemv_slice_tb #(
       read_expect(SIGN_TILE_ADDRESS, 0, "SIGN_TILE reset value");
       read_expect(STATUS_ADDRESS, 0, "STATUS after reset");
 
+      note("act_ready stays low with only ROW_COUNT written");
+      write_ok(ROW_COUNT_ADDRESS, 5);
+      wait_core(60);
+      read_expect(STATUS_ADDRESS, 0, "STATUS with only ROW_COUNT written");
+      read_expect(ROW_COUNT_ADDRESS, 5, "ROW_COUNT written alone");
+
+      // Clear the written state, so that the other order starts afresh
+      core_reset_now();
+      wait_resets_done();
+      read_expect(ROW_COUNT_ADDRESS, 1, "ROW_COUNT after a core reset");
+      read_expect(STATUS_ADDRESS, 0, "STATUS after a core reset");
+
       note("act_ready stays low until VEC_LEN and ROW_COUNT are both written");
       job = new_job(256, 3, 1, PATTERN_RANDOM);
       choose_signs(job);
@@ -1830,6 +1845,26 @@ module gemv_slice_tb #(
       status_idle(32'h004, "STATUS when idle");
     endtask
 
+    // Beats and sign words of pair k that put all its energy on the eight outputs of one lane group.
+    // Element j of the pair is flipped to s(j) * q[j % 8], s(j) being the sign of Hadamard row
+    // 64 * half + 8 * group at j, so those outputs are 16 * H8 * q and every other output is 0.
+    static function void focus_pair(vector_job job, int pair, int group, int half, bit corners);
+      logic [7:0] q [8];
+      logic [6:0] row;
+      row = 7'(64 * half + 8 * group);
+      for (int m = 0; m < 8; m++)
+        if (corners || chance(70))
+          q[m] = chance(50) ? 8'h80 : 8'h7F;
+        else
+          q[m] = 8'(random_range(-128, 127));
+      for (int e = 0; e < 64; e++) begin
+        job.beats[2 * pair][8 * e +: 8] = q[e % 8];
+        job.beats[2 * pair + 1][8 * e +: 8] = q[e % 8];
+        job.signs[2 * pair][e] = ^(row & 7'(e));
+        job.signs[2 * pair + 1][e] = ^(row & 7'(64 + e));
+      end
+    endfunction
+
     // Ties, saturation and sign combinations
     static task test_rounding();
       vector_job job;
@@ -1905,6 +1940,19 @@ module gemv_slice_tb #(
       // Sparse and extreme data
       for (int i = 0; i < 6; i++) begin
         job = new_job(random_length(), random_range(2, 5), i % 2, i < 3 ? PATTERN_SPARSE : PATTERN_EXTREME);
+        job_list.push_back(job);
+      end
+      run_job_list(1'b1);
+
+      // Each pair drives one lane group near full scale, so the reductions see their widest rows
+      note("rotated values near full scale on one lane group per pair");
+      for (int v = 0; v < 16; v++) begin
+        job = new_job(4096, 48, 0, PATTERN_RANDOM);
+        for (int k = 0; k < 32; k++)
+          focus_pair(job, k, k % 8, (k / 8) % 2, v % 2 == 0);
+        if (v == 0)
+          write_job_signs(job);
+        job.fresh_signs = 1'b0;
         job_list.push_back(job);
       end
       run_job_list(1'b1);
@@ -2057,6 +2105,7 @@ module gemv_slice_tb #(
       vector_job job;
       ahb_request r;
       ahb_request follow;
+      ahb_request settle;
       int word;
       int word_after;
       logic [31:0] old_high;
@@ -2096,8 +2145,13 @@ module gemv_slice_tb #(
       follow = make_request(SIGN_WINDOW_ADDRESS + 12'(8 * word_after + 4), 1'b1, ~after_high);
       follow.at_release = 1'b1;
       follow.release_target = release_events + (kind == RESET_BOTH ? 2 : 1);
+
+      // Read back at once behind the refused write, which puts the address phase at m+3
+      settle = make_request(SIGN_WINDOW_ADDRESS + 12'(8 * word_after + 4), 1'b0, '0);
+      settle.chain = 1'b1;
       ahb_issue(r);
       ahb_issue(follow);
+      ahb_issue(settle);
       if (kind == RESET_CORE) begin
         while (r.present_edge < 0)
           @(negedge core_clk);
@@ -2106,10 +2160,15 @@ module gemv_slice_tb #(
       end
       ahb_wait(r);
       ahb_wait(follow);
-      note($sformatf("  offset %0d: access %s, address phase %0d fabric cycles after it was presented, next access %s",
-                     offset, response_name(r), r.address_edge - r.present_edge, response_name(follow)));
+      ahb_wait(settle);
+      note($sformatf("  offset %0d: access %s, address phase %0d fabric cycles after it was presented, next access %s, then %s",
+                     offset, response_name(r), r.address_edge - r.present_edge, response_name(follow),
+                     response_name(settle)));
       if (follow.response != ERROR)
         fail($sformatf("access in the first cycle after the reset got OKAY (address edge %0d)", follow.address_edge));
+      if (kind == RESET_FABRIC && settle.address_edge != fabric_release_edges[fabric_release_edges.size() - 1] + 3)
+        fail($sformatf("read behind the refused write took its address phase at edge m+%0d",
+                       settle.address_edge - fabric_release_edges[fabric_release_edges.size() - 1]));
       wait_resets_done();
       wait_fabric(8);
 
