@@ -1,6 +1,6 @@
 // GEMV slice top
 module gemv_slice #(
-  parameter int CODES_PER_CYCLE = 8
+  parameter int CODES_PER_CYCLE = 4
 ) (
   input  logic         core_clk,
   input  logic         fabric_clk,

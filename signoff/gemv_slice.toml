@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-variant = "cpc8"
+variant = "cpc4"
 
 [files]
 synth = "build/flow/results/asap7/gemv_slice/$variant/1_2_yosys.v"
@@ -32,6 +32,24 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]
+
+# Port drivers and loads, and the budgets that the specification leaves to the project
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
 
 # Scan
 [[inserted]]

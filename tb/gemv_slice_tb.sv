@@ -2464,9 +2464,9 @@ module gemv_slice_tb #(
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
 
-    // The netlist of a 4-decoder build is run with +codes_per_cycle=4
+    // The block is built with four decoders; +codes_per_cycle=8 runs an eight-decoder build
     if (!$value$plusargs("codes_per_cycle=%d", codes_per_cycle))
-      codes_per_cycle = 8;
+      codes_per_cycle = 4;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.941;
     initialize();

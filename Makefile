@@ -1,0 +1,107 @@
+# gemv_slice build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+CODES_PER_CYCLE ?= 4
+THREADS ?= 8
+VARIANT ?= cpc$(CODES_PER_CYCLE)
+
+WORK = $(CURDIR)/build/flow
+RESULTS = $(WORK)/results/asap7/gemv_slice/$(VARIANT)
+REPORTS = $(WORK)/reports/asap7/gemv_slice/$(VARIANT)
+LOGS = $(WORK)/logs/asap7/gemv_slice/$(VARIANT)
+STAMPS = $(WORK)/stamps/$(VARIANT)
+
+OPENROAD = $(shell command -v openroad)
+OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(THREADS)
+
+# Synthesis takes the platform's list plus DFFHQx4, which yosys would otherwise
+# pick for every flop and which has no scan twin. The later stages drop SDF* from
+# it, so that the resizer can size the scan flops. The list must be given here,
+# since the platform overwrites it.
+DONT_USE_SYNTH = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS_ARGS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
+	CODES_PER_CYCLE=$(CODES_PER_CYCLE) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+	OPENROAD_EXE=$(OPENROAD) OPENSTA_EXE=$(shell command -v sta) YOSYS_EXE=$(shell command -v yosys) \
+	$(if $(RTL_FILES),RTL_FILES='$(RTL_FILES)') $(if $(OUTLINE_FILE),OUTLINE_FILE=$(OUTLINE_FILE))
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_ARGS)
+
+RTL = $(or $(RTL_FILES),$(sort $(wildcard rtl/*.sv)))
+OUTLINE = $(or $(OUTLINE_FILE),flow/outline.mk)
+SETTINGS = CODES_PER_CYCLE=$(CODES_PER_CYCLE) DONT_USE=$(DONT_USE_SYNTH)/$(DONT_USE)
+
+# Stage runner: NAME, inputs, ORFS targets, result. A stage runs again when the
+# hash of its inputs, its settings and the previous stage's stamp changes, or
+# when its result is missing.
+define stage
+	@mkdir -p $(STAMPS)
+	@hash=$$( { echo '$(SETTINGS)'; sha256sum $(2); } | sha256sum | cut -c1-64 ) || exit 1; \
+	if [ -f $(4) ] && [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  echo "$(1): running"; rm -f $(STAMPS)/$(1); \
+	  $(ORFS) $(3) && echo "$$hash" > $(STAMPS)/$(1); \
+	fi
+endef
+
+SYNTH_INPUTS = flow/synth.mk flow/flow.sdc constraints/func.sdc
+FLOW_COMMON = flow/config.mk $(SYNTH_INPUTS)
+
+.PHONY: synth outline floorplan global-place place cts route final ci-flow \
+	check-floorplan check-constraints count-vt clean-flow
+
+synth:
+	$(if $(RTL),,$(error no RTL sources in rtl/))
+	$(call stage,synth,$(RTL) $(SYNTH_INPUTS),DONT_USE_CELLS='$(DONT_USE_SYNTH)' do-yosys-canonicalize do-yosys do-1_synth,$(RESULTS)/1_synth.odb)
+
+# Rewrite the committed outline from the current synthesis
+outline: synth
+	SYNTH_ODB=$(RESULTS)/1_synth.odb OUTLINE_FILE=$(OUTLINE) CODES_PER_CYCLE=$(CODES_PER_CYCLE) \
+	  $(OPENROAD) -exit -no_init -threads 1 flow/outline.tcl
+
+FLOORPLAN_INPUTS = $(STAMPS)/synth $(OUTLINE) $(FLOW_COMMON) flow/setup.tcl flow/pins.tcl \
+	flow/macros.tcl flow/scan_replace.tcl flow/pdn.tcl flow/fastroute.tcl
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),do-floorplan,$(RESULTS)/2_floorplan.odb)
+
+global-place: floorplan
+	$(call stage,global-place,$(STAMPS)/floorplan $(FLOW_COMMON) flow/scan_stitch.tcl,\
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(RESULTS)/3_3_place_gp.odb)
+
+place: global-place
+	$(call stage,place,$(STAMPS)/global-place $(FLOW_COMMON) flow/place.tcl,\
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(RESULTS)/3_place.odb)
+
+cts: place
+	$(call stage,cts,$(STAMPS)/place $(FLOW_COMMON) flow/cts_setup.tcl flow/cts_finish.tcl,do-cts,$(RESULTS)/4_cts.odb)
+
+route: cts
+	$(call stage,route,$(STAMPS)/cts $(FLOW_COMMON),do-route,$(RESULTS)/5_route.odb)
+
+final: route
+	$(call stage,final,$(STAMPS)/route $(FLOW_COMMON),do-finish,$(RESULTS)/6_final.odb)
+
+# Project checks on the globally placed database
+CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
+CHECK_ENV = CHECK_DB=$(CHECK_DB) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME)
+
+check-floorplan:
+	$(CHECK_ENV) $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+check-constraints:
+	$(CHECK_ENV) MODE=func $(OPENROAD_RUN) scripts/check_constraints.tcl
+	$(CHECK_ENV) MODE=shift $(OPENROAD_RUN) scripts/check_constraints.tcl
+
+count-vt:
+	$(CHECK_ENV) $(OPENROAD_RUN) scripts/count_vt.tcl
+
+ci-flow: global-place
+	$(MAKE) --no-print-directory -k check-floorplan check-constraints
+
+clean-flow:
+	rm -rf $(WORK)/*/asap7/gemv_slice/$(VARIANT) $(STAMPS)
