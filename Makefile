@@ -105,3 +105,5 @@ ci-flow: global-place
 
 clean-flow:
 	rm -rf $(WORK)/*/asap7/gemv_slice/$(VARIANT) $(STAMPS)
+
+include checks.mk

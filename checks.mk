@@ -1,0 +1,45 @@
+# Project checks and CI
+# Functional checks
+SIGNOFF_CONFIG = signoff/gemv_slice.toml
+SIGNOFF_JOBS ?= 4
+
+.PHONY: ci test model-check table-check xcheck bench-signoff early-signoff scan-sim signoff
+
+model-check:
+	python3 model/test_model.py
+
+# Regenerate the table and the test cases into build/ and compare with the committed files
+table-check:
+	mkdir -p build/check
+	python3 scripts/gen_magnitude_table.py --output build/check/magnitude_table.sv
+	cmp build/check/magnitude_table.sv rtl/magnitude_table.sv
+	python3 model/make_cases.py --out build/check/cases
+	diff -r build/check/cases tests/cases
+
+xcheck:
+	mkdir -p build/xcheck
+	iverilog -g2012 -gno-assertions -o build/xcheck/xcheck.vvp -s gemv_slice_xcheck \
+	  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  tb/macros/*.sv tests/cells/ICGx1_ASAP7_75t_L.v tests/xcheck/gemv_slice_xcheck.sv
+	vvp -n build/xcheck/xcheck.vvp
+
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+
+early-signoff: global-place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
+
+ci: model-check table-check xcheck bench-signoff ci-flow early-signoff
+
+test: ci
+
+# Full sign-off from a clean checkout: the layout to GDS, the command, then the project's own scripts
+SCAN_DB ?= $(RESULTS)/6_final.odb
+
+scan-sim: final
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim.sh $(SCAN_DB)
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/gemv_slice
+	$(MAKE) --no-print-directory xcheck scan-sim
+	$(MAKE) --no-print-directory count-vt check-floorplan CHECK_DB=$(RESULTS)/6_final.odb
