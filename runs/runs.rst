@@ -1,0 +1,22 @@
+Runs
+====
+
+Each row is one flow run of the full-size ``gemv_slice``. Timing is at the slow
+corner (SS, 0.63 V, 100 C) in ``func`` mode with the 5% derates and the
+specification's uncertainty, hold at the fast corner. Before the clock tree the
+clocks are ideal. Area is the standard-cell area without fill and taps.
+
+=====================  ==========  =========  =======  ========  ==========  =======  =========  ===================
+Run                    Stage       WNS (ps)   TNS      Hold      Overflow    DRC      Cells      Area (um2)
+=====================  ==========  =========  =======  ========  ==========  =======  =========  ===================
+trial-synth, CPC 8     synthesis   n/a        n/a      n/a       n/a         n/a      88,469     11,921 (+7,838 mem)
+trial-synth, CPC 4     synthesis   n/a        n/a      n/a       n/a         n/a      74,890     10,191 (+7,838 mem)
+trial-place, CPC 8     placement   +32.6      0        n/a       0           n/a      87,993     n/a
+trial-place, CPC 4     placement   +55.6      0        -14.6     0           n/a      75,747     11,366 (+7,838 mem)
+=====================  ==========  =========  =======  ========  ==========  =======  =========  ===================
+
+Records:
+
+* :doc:`trial_synthesis` decides ``CODES_PER_CYCLE`` and the outline.
+* :doc:`trial_placement` judges the rotation band and the reduction at
+  placement and global route.
