@@ -17,6 +17,6 @@ trial-place, CPC 4     placement   +55.6      0        -14.6     0           n/a
 
 Records:
 
-* :doc:`trial_synthesis` decides ``CODES_PER_CYCLE`` and the outline.
-* :doc:`trial_placement` judges the rotation band and the reduction at
+* ``trial_synthesis.rst`` decides ``CODES_PER_CYCLE`` and the outline.
+* ``trial_placement.rst`` judges the rotation band and the reduction at
   placement and global route.
