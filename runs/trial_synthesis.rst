@@ -5,15 +5,15 @@ Run: ``make synth`` with ``CODES_PER_CYCLE`` at 8 and at 4, flow at commit
 bdc1a59, ASAP7 LVT, slow-corner Liberty, adders mapped for speed without the
 stock full-adder map.
 
-=====================================  ==============  ==============
-Figure                                 8 decoders      4 decoders
-=====================================  ==============  ==============
-all cells, with 6 memories             88,469          74,890
-logic cells (no buffers, ties, memory) 83,917          71,812
-flops                                  13,127          12,436
-area with 7,838 um2 of memories        19,759 um2      18,029 um2
-placed cells (no taps)                 87,993          75,747
-=====================================  ==============  ==============
+========================================  ==============  ==============
+Figure                                    8 decoders      4 decoders
+========================================  ==============  ==============
+all cells, with 6 memories                88,469          74,890
+logic cells (no buffers, ties, memory)    83,917          71,812
+flops                                     13,127          12,436
+area with 7,838 um2 of memories           19,759 um2      18,029 um2
+placed cells (no taps)                    87,993          75,747
+========================================  ==============  ==============
 
 Both builds are far above the 52,000-cell estimate. The rotation unit alone
 maps to about 38,000 cells: 6,500 pipeline flops and about 8,500 adder bits,
