@@ -1,0 +1,161 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work. The
+review worked concrete cases through the plan and reported only faults it could
+show, each with its failing case. Findings DR-1 to DR-12 come from the first
+review of the plan, and R2-1 to R2-4 from a second review of the fixed plan.
+The fixes are part of the Markaryd-GEMV slice specification and the
+Markaryd-GEMV interface specification. Findings on the layout are covered by
+the trial synthesis and the trial placement at commit bdc1a59, whose records
+are in runs/. The others are covered by testbench runs, named by their
+plusargs as in Markaryd-GEMV verification, section Testbench runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 27 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Beat 0's sign word was read a beat early, before the tile was
+       sampled, so after a tile switch or a pattern load every row sum was
+       wrong.
+     - serious
+     - Each beat reads its sign word in the cycle it enters the rotation,
+       with the tile sampled at the vector's first beat.
+     - ``+test=tiles``: patterns rewritten right after a reset and the
+       vector sent at once, and a tile switch with word 0 rewritten between
+       vectors
+   * - DR-2
+     - At full rate the pair stage needed three 15-bit beats held at once,
+       and word 2k+1 of later pairs used wrong operands.
+     - serious
+     - Both halves of the pair stage are formed in one cycle, and the
+       difference word is held one cycle for its write.
+     - ``+test=workload`` (a 4096-element vector at full rate, 256 rows) and
+       ``+test=golden``. Every run checks full-rate pairs through its
+       results.
+   * - DR-3
+     - A flip folded into the stride-32 stage cannot give -(a+b), so a
+       quarter of those outputs were wrong.
+     - serious
+     - The flip is its own step before the butterflies.
+     - ``+test=rounding``: all four sign combinations on a stride-32
+       butterfly
+   * - DR-4
+     - Clock gates kept the reset from idle units. A full landing FIFO
+       stayed full and later overflowed, and a waiting first beat hung the
+       slice.
+     - serious
+     - The gate enable includes the domain reset.
+     - ``+test=gated_reset``: core reset with the FIFO full and the credits
+       used up, with a pair's second beat outstanding, and with the sweep
+       stopped by ``res_ready``, then full traffic
+   * - DR-5
+     - A toggle handshake slipped a phase after a fabric-only reset, so an
+       access completed unperformed or was repeated.
+     - serious
+     - Four-phase handshake, both sides returned to idle by either reset,
+       fixed core latency, ERROR while the core is in reset, minimum reset
+       lengths derived from this path.
+     - ``+test=ahb_reset``: each reset alone and both at each cycle of an
+       access during a full-rate rotation, and an access in the first cycle
+       after release
+   * - DR-6
+     - Port qualifiers outlived the reset by the synchronizer's cycles, so a
+       beat could be dropped and the sender could end with F+1 credits.
+     - moderate
+     - The early reset clears ``act_ready``, ``code_credit`` and
+       ``res_valid`` one cycle before the domain.
+     - ``+test=link_reset``: core reset 1 to 4 edges after a transfer on
+       each link, credits after the reset exactly 8
+   * - DR-7
+     - Illegal lengths or row counts hung the sweep or wrapped the buffer.
+     - moderate
+     - Illegal writes get ERROR, keep the value and set a sticky flag, with
+       13-bit fields.
+     - ``+test=registers``
+   * - DR-8
+     - Byte and halfword writes wrote all 32 bits.
+     - moderate
+     - Only aligned 32-bit accesses are taken, and any other gets ERROR.
+     - ``+test=registers``
+   * - DR-9
+     - The band was sized from the midline cut of 576 nets (32 um), but the
+       largest cut is 834 nets, with about 190 write-data nets more west of
+       the macros.
+     - serious
+     - The band is 47 um tall, sized from the largest cut, and checked at
+       global route at those cuts.
+     - Trial placement: no overflow, usage 51% to 65% at the cuts with peaks
+       of 97%. Only 63% of the rotation flops fit in the band. A 60 um band
+       held 76% of them but gave a WNS of +11 ps, so 47 um is kept.
+   * - DR-10
+     - With the band at its true height, AB0 above AB1 did not fit the core
+       height.
+     - serious
+     - The three activation macros stand in one row under the band.
+     - Trial placement with the macros in one row and 25.7 um left under
+       the code buffers, and the floorplan check in CI
+   * - DR-11
+     - The outline assumed about 7,000 um2 of cells, but the flops and adders
+       of the stages alone come to that, and the rest of the logic brings
+       utilization to 50 to 52%.
+     - moderate
+     - The outline is derived from the scan-replaced synthesis with the
+       macros.
+     - Trial synthesis: 11,366 um2 of cells, 250.29 x 166.86 um die,
+       46.99% utilization, checked by the floorplan check
+   * - DR-12
+     - Stage s5 came to about 931 of 941 ps at SS.
+     - moderate
+     - s5 only registers and combines the group pairs, and the carry-propagate
+       add moves into the accumulator loop.
+     - Trial placement: WNS +55.6 ps, with the worst paths in the rotation
+       and the dot array's half select. The accumulator loop showed +54 ps in
+       earlier trial placements.
+   * - R2-1
+     - The code format was not fixed. "Even parity" could mean an even number
+       of minus signs or an even coordinate sum, which decode opposite eighth
+       signs (seven magnitudes of 1/2 and one of 3/2 with seven plus signs),
+       and swapped fields would also pass if the RTL and the model agreed.
+     - serious
+     - The specification now fixes the bit fields, the offset polarity, the
+       eighth sign by even coordinate sum and the ordered table rule. The
+       model derives the table from the rule independently of the RTL's
+       generated table. No external encoder is available, so the match with
+       real weights stays open.
+     - ``+test=golden`` and the model's self-check (``make model-check``).
+       Open: a check against an external encoder.
+   * - R2-2
+     - A core reset alone in mid-traffic left the sender with its old
+       credits plus F new ones, and a far bridge leaving reset late missed
+       credit pulses.
+     - serious
+     - The sender is reset by ``core_rst_n`` and leaves reset no later than
+       the block, the F credits come after the release, and the minimum
+       reset covers the credit loop.
+     - ``+test=link_reset``, 24 trials, and ``+test=resets +seed=1``
+   * - R2-3
+     - After a core reset a beat could enter before the length and row count
+       were written, and a row count of 0 hung the block.
+     - serious
+     - The registers reset to legal values, ``act_ready`` stays low until
+       ``VEC_LEN`` and ``ROW_COUNT`` are both written, and the source restarts
+       at a vector boundary.
+     - ``+test=registers``: ``act_ready`` low until both legal writes, in
+       both orders
+   * - R2-4
+     - A sign write in the cycle after a pair's first beat pushed the last
+       write to 10 cycles, so three wire stages would break the 12-cycle
+       limit.
+     - moderate
+     - The worst case is stated as 10 cycles, and at most two wire stages
+       may be added.
+     - ``+test=tiles``: a sign store access in each of 14 cycles around a
+       pair's first beat, and the RTL's 12-cycle assertion
