@@ -116,7 +116,8 @@ def check_lattice():
         if not (all(c & 1 for c in point) and sum(point) % 4 == 0):
             bad_points.append(code)
         weights = model.decode_code(code)
-        if not all(w & 1 and -15 <= w <= 15 for w in weights):
+        # The table holds no magnitude 7/2, so weights stay within -11..11
+        if not all(w & 1 and -11 <= w <= 11 for w in weights):
             bad_weights.append(code)
     expect(not bad_points, f"{len(bad_points)} codes decode outside E8, first {bad_points[:4]}")
     expect(not bad_weights, f"{len(bad_weights)} codes give a weight that is even or out of range")
