@@ -39,7 +39,12 @@ SCAN_DB ?= $(RESULTS)/6_final.odb
 scan-sim: final
 	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim.sh $(SCAN_DB)
 
+# Run every check even after a failure, and fail at the end if any failed
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/gemv_slice
-	$(MAKE) --no-print-directory xcheck scan-sim
-	$(MAKE) --no-print-directory count-vt check-floorplan CHECK_DB=$(RESULTS)/6_final.odb
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/gemv_slice || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory count-vt CHECK_DB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/3_place.odb || status=1; \
+	exit $$status

@@ -39,6 +39,10 @@ module ahb_slave (
   localparam logic [1:0] NONSEQ = 2'b10;
   localparam logic [1:0] SEQ    = 2'b11;
 
+  // Keep the binary encoding. The state has no reset of its own and leaves
+  // unused codes through the default branch, which a one-hot recoding loses
+  // (an all-zero start state then never recovers).
+  (* fsm_encoding = "none" *)
   state_t      state;
   state_t      state_next;
   logic        transfer;

@@ -64,12 +64,6 @@ workload = "test=workload"
 
 # Clock-domain crossings
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the reset synchronizer flops are chain members and take scan data, so the reset scheme does not apply"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
@@ -77,10 +71,16 @@ reason = "asynchronous reset pins, each taken into its own domain by a two-flop 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.req", "u_bridge.ack", "u_core_reset.rst", "u_fabric_reset.rst"]
+from = ["u_ahb.bridge_req", "u_bridge.ack", "u_core_reset.rst", "u_fabric_reset.rst"]
 reason = "four-phase request and acknowledge, and each domain's reset into the other domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.bridge_addr", "u_ahb.bridge_write", "u_ahb.bridge_wdata", "u_bridge.response_data", "u_bridge.response_error"]
+from = ["u_ahb.bridge_addr", "u_ahb.bridge_write", "u_ahb.bridge_wdata", "u_bridge.bridge_rdata", "u_bridge.bridge_error"]
 reason = "held stable from before the request rises until the acknowledge falls, and taken only under the synchronized request or acknowledge"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite NONSEQ and SEQ are handled alike and IDLE and BUSY alike, so only HTRANS[1] is read"
