@@ -51,7 +51,7 @@ endef
 SYNTH_INPUTS = flow/synth.mk flow/flow.sdc constraints/func.sdc
 FLOW_COMMON = flow/config.mk $(SYNTH_INPUTS)
 
-.PHONY: synth outline floorplan global-place place cts route final ci-flow \
+.PHONY: synth outline floorplan global-place place cts route final handoff ci-flow \
 	check-floorplan check-constraints count-vt clean-flow
 
 synth:
@@ -78,13 +78,25 @@ place: global-place
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(RESULTS)/3_place.odb)
 
 cts: place
-	$(call stage,cts,$(STAMPS)/place $(FLOW_COMMON) flow/cts_setup.tcl flow/cts_finish.tcl,do-cts,$(RESULTS)/4_cts.odb)
+	$(call stage,cts,$(STAMPS)/place $(FLOW_COMMON) flow/cts_setup.tcl flow/clock_nets.tcl flow/port_clocks.tcl flow/memory_clocks.tcl flow/cts_finish.tcl,do-cts,$(RESULTS)/4_cts.odb)
 
 route: cts
-	$(call stage,route,$(STAMPS)/cts $(FLOW_COMMON),do-route,$(RESULTS)/5_route.odb)
+	$(call stage,route,$(STAMPS)/cts $(FLOW_COMMON) flow/fastroute.tcl flow/grt_setup.tcl,do-route,$(RESULTS)/5_route.odb)
 
 final: route
-	$(call stage,final,$(STAMPS)/route $(FLOW_COMMON),do-finish,$(RESULTS)/6_final.odb)
+	$(call stage,final,$(STAMPS)/route $(FLOW_COMMON) flow/final_setup.tcl,do-finish do-gds,$(RESULTS)/6_final.gds)
+
+# Views of the routed block for the top level, one session a corner
+HANDOFF = $(CURDIR)/build/handoff/$(VARIANT)
+VIEW_CORNERS = slow fast typical
+
+handoff: final
+	mkdir -p $(HANDOFF)
+	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_VT='$(or $(ASAP7_USE_VT),LVT)' \
+	  VIEW_RESULTS=$(RESULTS) VIEW_DIR=$(HANDOFF) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/handoff.tcl > $(HANDOFF)/$(corner).log 2>&1 || exit 1;)
+	cp $(RESULTS)/6_final.v $(HANDOFF)/gemv_slice.v
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/gemv_slice.gds
 
 # Project checks on the globally placed database
 CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb

@@ -43,3 +43,16 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+# A tree of strong buffers keeps the insertion delay, and with it the derated
+# part of every hold check, short.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(if $(filter LVT,$(firstword $(ASAP7_USE_VT))),L,R)
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl
+# The kit has no antenna rules.
+export SKIP_ANTENNA_REPAIR = 1
+
+# Final database and GDS
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl
+# The memories have a LEF but no layout; sign-off treats them as black boxes.
+export GDS_ALLOW_EMPTY = fakeram.*

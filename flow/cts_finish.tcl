@@ -1,56 +1,27 @@
 # Clock tree completion
 
-# Hang each memory on the leaf net of the nearest register that the same clock
-# reaches without a clock gate
-proc ungated_leaf {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    if {[llength [$net getBTerms]]} {
-      return 1
-    }
-    set driver "NULL"
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver $pin
-      }
-    }
-    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return 0
-}
-set leaves {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set clock [$inst findITerm CLK]
-    if {[ungated_leaf $clock]} {
-      lappend leaves [list {*}[$inst getLocation] [$clock getNet]]
-    }
-  }
-}
-foreach iterm $::memory_clock_pins {
-  set box [$iterm getBBox]
-  set best ""
-  set best_distance ""
-  foreach leaf $leaves {
-    lassign $leaf x y net
-    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  $iterm connect $best
-  puts "Clock tree: [[$iterm getInst] getName] hangs on [$best getName]"
-}
+# Balance the port registers and join the memories to the register tree
+source $::env(FLOW_DIR)/clock_nets.tcl
+source $::env(FLOW_DIR)/port_clocks.tcl
+source $::env(FLOW_DIR)/memory_clocks.tcl
 
 # Reread the constraints against the built tree, so that port budgets count from
-# the registers' mean clock arrival, then repair setup and hold
+# the registers' mean clock arrival
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/flow.sdc
 estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+
+# Repair setup and hold at both corners. The hold delay cells are freed here
+# because the memory and scan paths need many small delays.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing_helper
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Legalize the new cells and join them to the supplies
 detailed_placement
+check_placement
 global_connect

@@ -13,6 +13,7 @@ trial-synth, CPC 8     synthesis   n/a        n/a      n/a       n/a         n/a
 trial-synth, CPC 4     synthesis   n/a        n/a      n/a       n/a         n/a      74,890     10,191 (+7,838 mem)
 trial-place, CPC 8     placement   +32.6      0        n/a       0           n/a      87,993     n/a
 trial-place, CPC 4     placement   +55.6      0        -14.6     0           n/a      75,747     11,366 (+7,838 mem)
+first-route, CPC 4     GDS         +3.3       0        -3.1      0           0        81,863     12,190 (+7,838 mem)
 =====================  ==========  =========  =======  ========  ==========  =======  =========  ===================
 
 Records:
@@ -20,3 +21,5 @@ Records:
 * ``trial_synthesis.rst`` decides ``CODES_PER_CYCLE`` and the outline.
 * ``trial_placement.rst`` judges the rotation band and the reduction at
   placement and global route.
+* ``first_full_run.rst`` is the first routed layout and full sign-off run, and
+  the AHB slave encoding fault that it found.

@@ -1,0 +1,195 @@
+# Port register clocks after the tree
+
+# The port budgets count from the mean clock arrival of all registers, which
+# the gated trees set, and sign-off holds every port register within 5% of the
+# period of it. The builder leaves the ungated tree late on average, with its
+# edge rows latest, so this step takes delay buffers out of the ungated root
+# and then delays the leaves whose port registers come early.
+
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+set port_limit 30.0
+set port_clock core_clk
+
+# Cells fed by a net, or feeding it, through at most a few levels of logic
+proc port_registers {} {
+  set found {}
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {[regexp {clk$|rst_n$|^scan_en$} $port]} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set frontier [list $net]
+    set seen {}
+    for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
+      set next {}
+      foreach net $frontier {
+        if {[dict exists $seen [$net getId]]} {
+          continue
+        }
+        dict set seen [$net getId] 1
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+            continue
+          }
+          if {[string match SDFH* [$master getName]]} {
+            dict set found [$inst getName] 1
+            continue
+          }
+          if {[$master isSequential] || [$master isBlock]} {
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
+              if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+                lappend next [$other getNet]
+              }
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  return $found
+}
+
+# Offsets of the port registers from the mean, in ps: {leaf net {min max}}
+proc port_offsets {clock registers} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set offsets {}
+  dict for {pin corners} $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![dict exists $registers [$inst getName]]} {
+      continue
+    }
+    set leaf [[$inst findITerm CLK] getNet]
+    dict for {corner time} $corners {
+      set offset [expr {($time - [dict get $means $corner]) * 1e12}]
+      if {[dict exists $offsets $leaf]} {
+        lassign [dict get $offsets $leaf] low high
+        dict set offsets $leaf [list [expr {min($low, $offset)}] [expr {max($high, $offset)}]]
+      } else {
+        dict set offsets $leaf [list $offset $offset]
+      }
+    }
+  }
+  return $offsets
+}
+
+proc offset_range {offsets} {
+  set low 1e9
+  set high -1e9
+  dict for {leaf range} $offsets {
+    set low [expr {min($low, [lindex $range 0])}]
+    set high [expr {max($high, [lindex $range 1])}]
+  }
+  return [list $low $high]
+}
+
+# Buffer on the path from the clock port to a net, nearest the port, that drives
+# one load and was added by the builder to delay the whole branch
+proc root_delay_buffer {net} {
+  set found NULL
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return NULL
+    }
+    if {[string match delaybuf* [$inst getName]] && [llength [$net getITerms]] == 2} {
+      set found $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $found
+}
+
+set registers [port_registers]
+puts "Port clocks: [dict size $registers] port registers"
+estimate_parasitics -placement
+set offsets [port_offsets $port_clock $registers]
+lassign [offset_range $offsets] low high
+puts [format "Port clocks: offsets from %.1f to %.1f ps" $low $high]
+
+# Take delay buffers out of the ungated root while that narrows the window
+set sample NULL
+foreach leaf [dict keys $offsets] {
+  if {[ungated_net $leaf]} {
+    set sample $leaf
+    break
+  }
+}
+while {$high > $port_limit} {
+  set buffer [root_delay_buffer $sample]
+  if {$buffer eq "NULL"} {
+    break
+  }
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  set name [$buffer getName]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load $iterm
+    }
+  }
+  $load disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+  $load connect $input_net
+  estimate_parasitics -placement
+  set offsets [port_offsets $port_clock $registers]
+  lassign [offset_range $offsets] new_low new_high
+  puts [format "Port clocks: removed $name, offsets from %.1f to %.1f ps" $new_low $new_high]
+  set low $new_low
+  set high $new_high
+}
+
+# Delay each leaf whose port registers come early, one buffer at a time
+set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set block [ord::get_db_block]
+for {set round 1} {$round <= 3} {incr round} {
+  set delayed 0
+  dict for {leaf range} $offsets {
+    lassign $range leaf_low leaf_high
+    if {$leaf_low >= -$port_limit || $leaf_high > $port_limit - 15} {
+      continue
+    }
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set leaf_buffer [$driver getInst]
+    set input [$leaf_buffer findITerm A]
+    set name [$leaf_buffer getName]_port_delay_$round
+    set delay [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set upstream [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$delay findITerm A] connect $upstream
+    [$delay findITerm Y] connect $net
+    $delay setLocation {*}[$leaf_buffer getLocation]
+    $delay setPlacementStatus PLACED
+    incr delayed
+  }
+  if {!$delayed} {
+    break
+  }
+  estimate_parasitics -placement
+  set offsets [port_offsets $port_clock $registers]
+  lassign [offset_range $offsets] low high
+  puts [format "Port clocks: delayed %d leaves, offsets from %.1f to %.1f ps" $delayed $low $high]
+}

@@ -9,33 +9,39 @@ and returns one exact 32-bit sum per row. A 512-bit bus passes through the
 block in two core cycles. The core clock is 941 ps (1.0625 GHz) and the
 AHB-Lite configuration port runs on an asynchronous 500 MHz fabric clock.
 
-![Trial placement](runs/trial_placement.png)
+![Routed layout](runs/routed.png)
 
-The block is **not signed off**. It is placed on its designed floorplan at the
-full clock; the clock tree, routing and the full sign-off run are the next
-work, and every open item stands in `signoff/pending`.
+The block is **not signed off**. It is routed to GDS on its designed floorplan
+at the full clock, and the first full sign-off run passed 20 checks (DRC, LVS,
+routing, gate-level simulation, equivalence, setup timing among them). The
+misses stand in `signoff/pending` and in the run record
+`runs/first_full_run.rst`. One of them was a functional fault found by the
+power run (the AHB slave's recoded state machine could not leave an all-zero
+power-up code); the RTL is fixed at commit 69b8ae6, and the layout has not
+been rebuilt from it yet.
 
 ## Targets and results
 
-Figures come from the runs recorded in `runs/` at commit bdc1a59 (flow) and
-the testbench at the current commit. Timing before the clock tree is with ideal
-clocks.
+Layout figures come from the first full sign-off run on the routed database of
+the RTL at commit 4a8d60f (`runs/first_full_run.rst`); the bench figures from
+the current commit.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 941 ps, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | WNS +55.6 ps, TNS 0 | trial placement |
-| Hold at FF, 8 ps uncertainty | -14.6 ps before the tree (repaired after it) | trial placement |
-| Fabric clock 2.0 ns, 60 ps setup uncertainty | met | trial placement |
-| Port budgets: act 376 ps, code 470, res 376, pass-through 470, AHB 900 | in `constraints/func.sdc` from the mean clock arrival; not yet timed on a tree | early sign-off |
+| Core clock 941 ps, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +3.3 ps | first full run |
+| Hold at SS and FF, 8 ps uncertainty | -3.1 ps at FF, 20 scan-in endpoints (open) | first full run |
+| Fabric clock 2.0 ns, 60 ps setup uncertainty | met | first full run |
+| Port budgets: act 376 ps, code 470, res 376, pass-through 470, AHB 900 | met within the setup slack above | first full run |
+| Port registers within 5% (47 ps) of the mean clock arrival | 77 ps at SS (open) | first full run |
 | Pass-through latency exactly two core cycles | checked every cycle in every bench run | testbench |
 | Rotation at most 12 cycles from the second beat to the last write | 9, 10 with a sign write (RTL assertion) | testbench |
 | Decode rate at least 99.5% | 100.00 | `+test=workload` |
-| Outline width 1.5 x height, 47% starting utilization | 250.29 x 166.86 um, 47.0% | trial synthesis |
-| Signal routing M1 to M7, grid on M8 and M9 | global route M2 to M7, no overflow | trial placement |
-| SLVT at most 35% of cells | 0% | trial placement |
-| Static IR drop at most 3% per rail | not run yet | |
-| About 52,000 placed cells | 75,747 (4 decoders; 87,993 with 8) | trial synthesis |
-| Sign-off (`signoff run signoff/gemv_slice.toml`) | not run yet | |
+| Outline width 1.5 x height, 47% starting utilization | 250.29 x 166.86 um, 47.0% (49.4% routed) | trial synthesis, first full run |
+| Signal routing M1 to M7, grid on M8 and M9 | M2 to M7, no router or DRC marker | first full run |
+| SLVT at most 35% of cells | 0% of 81,863 | first full run |
+| Static IR drop at most 3% per rail | not measured (the power run failed) | first full run |
+| About 52,000 placed cells | 81,863 (4 decoders; 87,993 placed with 8 before the tree) | first full run, trial synthesis |
+| Sign-off (`signoff run signoff/gemv_slice.toml`) | SIGNOFF FAIL, 20 checks passed, misses listed | first full run |
 
 ## Layout of the repository
 
