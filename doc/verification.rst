@@ -177,6 +177,19 @@ The surviving mutants change nothing that can be seen at the ports:
        landing FIFO slot 6
      - The landing FIFO slots have no reset, and each is read only after a
        valid flit has been written to it.
+   * - ``lane_group.sv`` line 41, reset stuck at 0 in the s4 gate enable of
+       lane group 3
+     - The s4 registers have no reset and are read only after a valid beat
+       has loaded them, so a gate closed during reset changes no output.
+   * - ``carry_save_tree.sv`` line 37, majority output bit 29 inverted in the
+       last level of the s5 tree
+     - Not yet explained. A beat sum needs 22 bits, but the tree works modulo
+       2^32 with a constant bias row, so bit 29 may be reachable. This survivor
+       is listed as a weakness of the bench until a test reaches it or a
+       proof shows it unobservable.
+
+The last two come from the draw after the build moved to four decoders
+(mutants 29 of 30, control mutants 16 of 20, both above the bars).
 
 Project scripts
 ===============
@@ -215,17 +228,25 @@ when its input is missing.
 placement with the floorplan and constraint checks, and ``signoff run
 --early`` on the globally placed database.
 
+Gate-level and full sign-off runs
+=================================
+
+The first full sign-off run, on the routed layout of the RTL before the AHB
+slave encoding fix, passed gate-level simulation (all 12 runs on the
+synthesized and the final netlist, from three random starts and from all
+ones), equivalence, DRC, LVS, routing and crossings (after the entries were
+named as the netlist names its registers). Its power run then found a fault
+that the gate-level runs had missed by chance: from one random start the AHB
+slave's one-hot state machine sat in the all-zero code. The ``rtl`` check found
+the same registers. The run and the fix are recorded in the runs folder
+(first full run). The scan shift simulation passes on that final database
+(all 16 chains, 250 s).
+
 Not verified yet
 ================
 
-* No testbench run has been made on a netlist. The gate-level runs are part of
-  the full sign-off.
-* The full sign-off run (``make signoff``) has not been made, because the flow
-  has been run only through placement. Equivalence, the clock-domain crossing
-  check, timing with extracted parasitics at both corners, the port budgets on
-  a clock tree, IR drop, DRC and LVS are therefore still open.
-* The scan shift simulation has run on the placed database only, not on the
-  final layout.
+* The layout has not been rebuilt from the fixed RTL, so gate-level
+  simulation, power and IR drop have not run on a netlist of the current RTL.
 * The code format has not been checked against an external encoder, because
   none is available. The model and the RTL agree, and both follow the rule in
   the specification.
