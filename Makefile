@@ -78,7 +78,7 @@ place: global-place
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(RESULTS)/3_place.odb)
 
 cts: place
-	$(call stage,cts,$(STAMPS)/place $(FLOW_COMMON) flow/cts_setup.tcl flow/clock_nets.tcl flow/port_clocks.tcl flow/memory_clocks.tcl flow/cts_finish.tcl,do-cts,$(RESULTS)/4_cts.odb)
+	$(call stage,cts,$(STAMPS)/place $(FLOW_COMMON) flow/cts_setup.tcl flow/clock_nets.tcl flow/stray_sinks.tcl flow/port_clocks.tcl flow/memory_clocks.tcl flow/cts_finish.tcl,do-cts,$(RESULTS)/4_cts.odb)
 
 route: cts
 	$(call stage,route,$(STAMPS)/cts $(FLOW_COMMON) flow/fastroute.tcl flow/grt_setup.tcl,do-route,$(RESULTS)/5_route.odb)

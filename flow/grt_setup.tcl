@@ -1,7 +1,7 @@
 # Global route set-up
 
-# Repair with wider margins at global route. Extraction after detailed routing
-# read up to 13 ps less hold and up to a third more slew than the global-route
-# estimate on the longest scan and address nets.
-set ::env(HOLD_SLACK_MARGIN) 20
+# Repair with wider margins at global route. After detailed routing, extraction
+# read hold up to 13 ps worse than the global-route estimate on long scan nets,
+# and four address and scan pins went over the 320 ps slew limit.
+set ::env(HOLD_SLACK_MARGIN) 15
 set ::env(SLEW_MARGIN) 25

@@ -3,8 +3,9 @@
 # The port budgets count from the mean clock arrival of all registers, which
 # the gated trees set, and sign-off holds every port register within 5% of the
 # period of it. The builder leaves the ungated tree late on average, with its
-# edge rows latest, so this step takes delay buffers out of the ungated root
-# and then delays the leaves whose port registers come early.
+# edge rows latest, so this step takes delay buffers out of the ungated root,
+# delays the leaves whose port registers then come early, and moves the
+# groups that still come late up one level of the tree.
 
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
@@ -192,4 +193,56 @@ for {set round 1} {$round <= 3} {incr round} {
   set offsets [port_offsets $port_clock $registers]
   lassign [offset_range $offsets] low high
   puts [format "Port clocks: delayed %d leaves, offsets from %.1f to %.1f ps" $delayed $low $high]
+}
+
+# Move each late group up one level of the tree, where it skips a buffer. A
+# gated group moves at its clock gate, since the gate's weak output would
+# slow the whole group if a leaf hung on it directly.
+proc group_pin {leaf} {
+  set driver [net_driver $leaf]
+  set pin [[$driver getInst] findITerm A]
+  set net [$pin getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst findITerm CLK]
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $pin
+}
+
+for {set round 1} {$round <= 2 && $high > $port_limit} {incr round} {
+  set groups {}
+  dict for {leaf range} $offsets {
+    lassign $range leaf_low leaf_high
+    if {$leaf_high > $port_limit} {
+      dict set groups [group_pin $leaf] 1
+    }
+  }
+  set moved 0
+  foreach pin [dict keys $groups] {
+    set upper [net_driver [$pin getNet]]
+    if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} {
+      continue
+    }
+    set parent [[[$upper getInst] findITerm A] getNet]
+    $pin disconnect
+    $pin connect $parent
+    incr moved
+  }
+  if {!$moved} {
+    break
+  }
+  estimate_parasitics -placement
+  set offsets [port_offsets $port_clock $registers]
+  lassign [offset_range $offsets] low high
+  puts [format "Port clocks: moved %d late groups up, offsets from %.1f to %.1f ps" $moved $low $high]
 }

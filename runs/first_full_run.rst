@@ -86,3 +86,22 @@ Open after this run, each listed in ``signoff/pending``: the hold misses on
 scan-in paths and the four slew misses (ECO), the port register skew (the
 pass-through rows at the north and south edges arrive late), power and IR
 drop (waiting on the rebuilt layout), and the recorded figures.
+
+Second layout, on the fixed RTL
+-------------------------------
+
+The flow was rerun from synthesis on the RTL with the AHB slave fix, with
+``flow/port_clocks.tcl`` balancing the port registers and a global-route hold
+margin of 15 ps. Detailed routing again ended with no violation (24,480,
+2,516, 1,406, 40, 0 by iteration). Only the timing and layout groups were run
+on it::
+
+    FAIL  slack   hold/func/SS: -0.00533 ns, u_passthrough.pt_out[469]$_DFF_P_/QN to u_dot_array.beat_carry[9]$_DFF_P_/SI; 3 of 26041 endpoints miss
+    FAIL  clocks  slew/func/TT: 125.36 ps (at most 60), u_rotation.entry_beat[471]$_DFF_P_/CLK; 1 of 12433 pins over
+    OPEN  ir      drop/VDD: 3.0504 % (at most 3), 21.4 mV at (1.701, 25.65)
+    figures: setup_slack_ns=0.024903 hold_slack_ns=-0.00533 cell_area_um2=12477 power_mw=64.102
+
+Port register skew, electrical and power now pass (power 64.1 mW, an estimate,
+since the memories' power is the specification's figure). The stray clock sink
+is moved by ``flow/stray_sinks.tcl``, added after this run and not yet routed.
+The functional, logic and deck groups have not been rerun on this layout.

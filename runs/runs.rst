@@ -14,6 +14,7 @@ trial-synth, CPC 4     synthesis   n/a        n/a      n/a       n/a         n/a
 trial-place, CPC 8     placement   +32.6      0        n/a       0           n/a      87,993     n/a
 trial-place, CPC 4     placement   +55.6      0        -14.6     0           n/a      75,747     11,366 (+7,838 mem)
 first-route, CPC 4     GDS         +3.3       0        -3.1      0           0        81,863     12,190 (+7,838 mem)
+second-route, CPC 4    GDS         +24.9      0        -5.3      0           0        84,468     12,477 (+7,838 mem)
 =====================  ==========  =========  =======  ========  ==========  =======  =========  ===================
 
 Records:

@@ -17,8 +17,11 @@ routing, gate-level simulation, equivalence, setup timing among them). The
 misses stand in `signoff/pending` and in the run record
 `runs/first_full_run.rst`. One of them was a functional fault found by the
 power run (the AHB slave's recoded state machine could not leave an all-zero
-power-up code); the RTL is fixed at commit 69b8ae6, and the layout has not
-been rebuilt from it yet.
+power-up code); the RTL is fixed at commit 69b8ae6. A second layout on the
+fixed RTL gives setup +24.9 ps with the port registers within their skew limit;
+it still misses hold by 5.3 ps on 3 scan endpoints, clock slew on one pin and
+IR drop by 0.05 points (3.05%), and only its timing and layout checks have
+run.
 
 ## Targets and results
 
