@@ -32,8 +32,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Memories: the M5 straps reach their M4 supply pins
-set memory_halo_x $::env(MACRO_ROWS_HALO_X)
-set memory_halo_y $::env(MACRO_ROWS_HALO_Y)
+# Memories: the M5 straps reach their M4 supply pins. The grid's halo stays
+# 0.08 um inside the rows' halo: at the full 1.08 um the rail on the last row's
+# edge under a memory overlapped it by 3 nm, lost its vias to M5 for the
+# memory's whole width, and drew 3.05% of drop at the west edge in the second
+# layout's sign-off run.
+set memory_halo_x [expr {$::env(MACRO_ROWS_HALO_X) - 0.08}]
+set memory_halo_y [expr {$::env(MACRO_ROWS_HALO_Y) - 0.08}]
 define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo [list $memory_halo_x $memory_halo_y $memory_halo_x $memory_halo_y]
 add_pdn_connect -grid memories -layers {M4 M5}
