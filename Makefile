@@ -34,7 +34,8 @@ RTL = $(or $(RTL_FILES),$(sort $(wildcard rtl/*.sv)))
 OUTLINE = $(or $(OUTLINE_FILE),flow/outline.mk)
 SETTINGS = CODES_PER_CYCLE=$(CODES_PER_CYCLE) DONT_USE=$(DONT_USE_SYNTH)/$(DONT_USE)
 
-# Stage runner: NAME, inputs, ORFS targets, result. A stage runs again when the
+# Stage runner: NAME, inputs, ORFS targets, result, and optionally a command that
+# replaces the ORFS targets. A stage runs again when the
 # hash of its inputs, its settings and the previous stage's stamp changes, or
 # when its result is missing.
 define stage
@@ -44,14 +45,14 @@ define stage
 	  echo "$(1): up to date"; \
 	else \
 	  echo "$(1): running"; rm -f $(STAMPS)/$(1); \
-	  $(ORFS) $(3) && echo "$$hash" > $(STAMPS)/$(1); \
+	  $(if $(5),$(5),$(ORFS) $(3)) && echo "$$hash" > $(STAMPS)/$(1); \
 	fi
 endef
 
 SYNTH_INPUTS = flow/synth.mk flow/flow.sdc constraints/func.sdc
 FLOW_COMMON = flow/config.mk $(SYNTH_INPUTS)
 
-.PHONY: synth outline floorplan global-place place cts route final handoff ci-flow \
+.PHONY: synth outline floorplan global-place place cts route final eco handoff ci-flow \
 	check-floorplan check-constraints count-vt clean-flow
 
 synth:
@@ -86,17 +87,32 @@ route: cts
 final: route
 	$(call stage,final,$(STAMPS)/route $(FLOW_COMMON) flow/final_setup.tcl,do-finish do-gds,$(RESULTS)/6_final.gds)
 
+# Hold ECO on the routed block (flow/eco.tcl), as a variant of its own, which
+# then takes the stock final report and GDS steps. Its results are the block's.
+ECO_VARIANT = $(VARIANT)_eco
+ECO_RESULTS = $(WORK)/results/asap7/gemv_slice/$(ECO_VARIANT)
+ECO_HOLD_MARGIN ?= 6
+ORFS_ECO = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	$(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS_ARGS))
+ECO_RUN = mkdir -p $(ECO_RESULTS) && \
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_in.odb && cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_in.sdc && \
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco && \
+	$(ORFS_ECO) do-6_report do-gds
+
+eco: final
+	$(call stage,eco,$(STAMPS)/final $(FLOW_COMMON) flow/eco.tcl flow/fastroute.tcl,,$(ECO_RESULTS)/6_final.gds,$(ECO_RUN))
+
 # Views of the routed block for the top level, one session a corner
 HANDOFF = $(CURDIR)/build/handoff/$(VARIANT)
 VIEW_CORNERS = slow fast typical
 
-handoff: final
+handoff: eco
 	mkdir -p $(HANDOFF)
 	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_VT='$(or $(ASAP7_USE_VT),LVT)' \
-	  VIEW_RESULTS=$(RESULTS) VIEW_DIR=$(HANDOFF) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+	  VIEW_RESULTS=$(ECO_RESULTS) VIEW_DIR=$(HANDOFF) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/handoff.tcl > $(HANDOFF)/$(corner).log 2>&1 || exit 1;)
-	cp $(RESULTS)/6_final.v $(HANDOFF)/gemv_slice.v
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/gemv_slice.gds
+	cp $(ECO_RESULTS)/6_final.v $(HANDOFF)/gemv_slice.v
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/gemv_slice.gds
 
 # Project checks on the globally placed database
 CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb

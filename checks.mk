@@ -33,18 +33,19 @@ ci: model-check table-check xcheck bench-signoff ci-flow early-signoff
 
 test: ci
 
-# Full sign-off from a clean checkout: the layout to GDS, the command, then the project's own scripts
-SCAN_DB ?= $(RESULTS)/6_final.odb
+# Full sign-off from a clean checkout: the layout to GDS and its hold ECO, the
+# command, then the project's own scripts
+SCAN_DB ?= $(ECO_RESULTS)/6_final.odb
 
-scan-sim: final
+scan-sim: eco
 	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim.sh $(SCAN_DB)
 
 # Run every check even after a failure, and fail at the end if any failed
-signoff: final
+signoff: eco
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/gemv_slice || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
-	$(MAKE) --no-print-directory count-vt CHECK_DB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory count-vt CHECK_DB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/3_place.odb || status=1; \
 	exit $$status
