@@ -40,10 +40,13 @@ SCAN_DB ?= $(ECO_RESULTS)/6_final.odb
 scan-sim: eco
 	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim.sh $(SCAN_DB)
 
-# Run every check even after a failure, and fail at the end if any failed
+# Run every check even after a failure, and fail at the end if any failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: eco
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/gemv_slice || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/gemv_slice $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory count-vt CHECK_DB=$(ECO_RESULTS)/6_final.odb || status=1; \
