@@ -143,10 +143,15 @@ Mutants and coverage
    bar              26 of 30     14 of 20
    ===============  ===========  =======
 
-Line coverage is 99.53% (420 of 422) and branch coverage 98.94% (187 of 189).
-The lines not covered are ``ahb_slave.sv`` lines 102 and 103, the state
-machine's default branch, which only the two unused state encodings reach, and
-the else branch at ``sweep_control.sv`` line 65.
+Line coverage is 99.54% (432 of 434) and branch coverage 99.50% (198 of 199).
+The lines not covered are ``ahb_slave.sv`` lines 106 and 107, the state
+machine's default branch, which only the two unused state codes reach. No
+input and no state leads to code 6 or 7 (a Yosys ``sat`` search of the next
+state logic finds none), so the register holds one of them only as its
+power-up value and no test can reach the branch from the ports. The else
+branch at ``sweep_control.sv`` line 65 is taken in the first half of every
+beat with four decoders and is covered by every run. It cannot be taken with
+eight decoders, where ``half`` stays 0.
 
 The surviving mutants change nothing that can be seen at the ports:
 
@@ -183,10 +188,21 @@ The surviving mutants change nothing that can be seen at the ports:
        has loaded them, so a gate closed during reset changes no output.
    * - ``carry_save_tree.sv`` line 37, majority output bit 29 inverted in the
        last level of the s5 tree
-     - Not yet explained. A beat sum needs 22 bits, but the tree works modulo
-       2^32 with a constant bias row, so bit 29 may be reachable. This survivor
-       is listed as a weakness of the bench until a test reaches it or a
-       proof shows it unobservable.
+     - This is the three-row level of the 32-bit tree in ``dot_array``
+       (``u_dot_array.tree.level.next.level.next.level.next``, nine rows
+       reduced to 6, 4, 3 and 2). The group rows are 19 bits wide and only the
+       bias row sets higher bits, so majority bits 21 to 30 of this level are
+       always 0 and the mutant adds 2^30 to every half beat. A row accumulates
+       two half beats for each of its ``vec_beats`` beats, and ``vec_beats`` is
+       even because the vector length is a multiple of 128. The error per row
+       is then a multiple of 2^32 and the 32-bit sum does not change. Yosys
+       proves that these majority bits are 0 (``sat -prove`` of the tree with
+       free 19-bit group rows) and that bit 0 of ``vec_beats`` stays 0 after
+       reset (``sat -tempinduct`` on ``csr``). A 140-cycle bounded check of
+       ``sweep_control`` with any even ``vec_beats`` finds no row that ends
+       after a count of accumulations not divisible by 4. A Verilator build of
+       the bench with this mutant passes all 12 runs, and with bit 28 inverted
+       instead it fails 9 of them.
 
 The last two come from the draw after the build moved to four decoders
 (mutants 29 of 30, control mutants 16 of 20, both above the bars).
