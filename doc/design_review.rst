@@ -7,9 +7,11 @@ review worked concrete cases through the plan and reported only faults it could
 show, each with its failing case. Findings DR-1 to DR-12 come from the first
 review of the plan, and R2-1 to R2-4 from a second review of the fixed plan.
 The fixes are part of the Markaryd-GEMV slice specification and the
-Markaryd-GEMV interface specification. Findings on the layout are covered by
-the trial synthesis and the trial placement at commit bdc1a59, whose records
-are in runs/. The others are covered by testbench runs, named by their
+Markaryd-GEMV interface specification. Findings on the layout were first
+judged at the trial synthesis and the trial placement at commit bdc1a59, and
+are closed with the routed layout of the sign-off run from a clean checkout
+(record: Sign-off from a clean checkout, and the hold ECO). The records are in
+runs/. The other findings are covered by testbench runs, named by their
 plusargs as in Markaryd-GEMV verification, section Testbench runs.
 
 .. list-table::
@@ -94,14 +96,18 @@ plusargs as in Markaryd-GEMV verification, section Testbench runs.
        global route at those cuts.
      - Trial placement: no overflow, usage 51% to 65% at the cuts with peaks
        of 97%. Only 63% of the rotation flops fit in the band. A 60 um band
-       held 76% of them but gave a WNS of +11 ps, so 47 um is kept.
+       held 76% of them but gave a WNS of +11 ps, so 47 um is kept. Routed:
+       no global-route overflow on any layer, detailed routing ends with no
+       marker, and the sign-off ``routing`` and ``drc`` checks pass.
    * - DR-10
      - With the band at its true height, AB0 above AB1 did not fit the core
        height.
      - serious
      - The three activation macros stand in one row under the band.
      - Trial placement with the macros in one row and 25.7 um left under
-       the code buffers, and the floorplan check in CI
+       the code buffers, and the floorplan check in CI. Routed: the
+       ``macros`` and ``placement`` checks pass, and the floorplan check
+       passes on the placed database of the sign-off run.
    * - DR-11
      - The outline assumed about 7,000 um2 of cells, but the flops and adders
        of the stages alone come to that, and the rest of the logic brings
@@ -110,7 +116,9 @@ plusargs as in Markaryd-GEMV verification, section Testbench runs.
      - The outline is derived from the scan-replaced synthesis with the
        macros.
      - Trial synthesis: 11,366 um2 of cells, 250.29 x 166.86 um die,
-       46.99% utilization, checked by the floorplan check
+       46.99% utilization, checked by the floorplan check. Routed: 50.1%
+       with the clock tree and repair buffers (12,477 um2 of cells), and
+       47.06% at the start on the current netlist.
    * - DR-12
      - Stage s5 came to about 931 of 941 ps at SS.
      - moderate
@@ -118,7 +126,9 @@ plusargs as in Markaryd-GEMV verification, section Testbench runs.
        add moves into the accumulator loop.
      - Trial placement: WNS +55.6 ps, with the worst paths in the rotation
        and the dot array's half select. The accumulator loop showed +54 ps in
-       earlier trial placements.
+       earlier trial placements. Routed and extracted at SS after the hold
+       ECO: +99 ps into the accumulator, +192 ps from the s5 registers to it
+       and +381 ps into s5, against a block WNS of +26.1 ps in the rotation.
    * - R2-1
      - The code format was not fixed. "Even parity" could mean an even number
        of minus signs or an even coordinate sum, which decode opposite eighth

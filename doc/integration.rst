@@ -4,8 +4,9 @@ Markaryd-GEMV integration notes
 
 The slice is a flat ASAP7 macro, 250.29 um wide and 166.86 um tall, with six
 SRAMs inside. The outline comes from the trial synthesis and is meant to stay
-as it is through sign-off. The block is not signed off yet, and the flow has
-been run only through placement. What the ports do is given in the
+as it is through sign-off. The routed layout passes sign-off, built by
+``make signoff`` through the hold ECO (runs folder, Sign-off from a clean
+checkout, and the hold ECO). What the ports do is given in the
 Markaryd-GEMV interface specification. These notes give what you must provide
 around the block at the top level.
 
@@ -144,8 +145,8 @@ Scan
 ====
 
 There are 16 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
-to 14 are on ``core_clk`` and hold 822 or 823 flops each at the trial
-placement, and chain 15 is on ``fabric_clk`` with 92 flops. To shift, hold
+to 14 are on ``core_clk`` and hold 822 or 823 flops each in the signed-off
+layout, and chain 15 is on ``fabric_clk`` with 89 flops. To shift, hold
 ``scan_en`` at 1 and run both clocks at 10 ns (100 MHz). A load takes 823
 shift cycles. ``scan_en`` must be 0 in functional mode. The chains are
 stitched in placement order, so their lengths can change by a few flops from
@@ -160,13 +161,35 @@ carry the grid. The specification's limit on static IR drop is 3% on each
 rail, and it is this level's own share, because the top level's drop adds to
 it. For IR the memories are taken at 4 mW for each ``fakeram_256x128``, 3 mW
 for each ``fakeram7_64x256`` and 1 mW for the ``fakeram7_128x64``, 18 mW in
-all. The logic power comes from the activity of the workload run. The IR drop
-has not been computed yet.
+all. The logic power comes from the activity of the workload run. With the
+M9 straps as sources, the block's own worst drop is 15.4 mV on VDD, 2.20% of
+the 0.7 V typical supply, at 64.2 mW. Your bumps or straps above the block add
+their own drop to this.
 
 Hand-off views
 ==============
 
-You receive the GDS, the LEF abstract, a Liberty timing model, the netlist,
-the SPEF and the SDC. They are made from the flow's final stage, and none has
-been produced yet, because the flow has been run only through placement. The constraints by mode are already in the repository
-(``constraints/func.sdc`` and ``constraints/shift.sdc``).
+``make handoff`` writes the views of the signed-off layout to
+``build/handoff/cpc4/``:
+
+.. table:: Hand-off views
+
+   ==============================  ==========================================
+   File                            Contents
+   ==============================  ==========================================
+   ``gemv_slice.gds``              the layout, memories as empty cells
+   ``gemv_slice.lef``              abstract with pins and obstructions
+   ``gemv_slice_slow.lib``         timing model at SS
+   ``gemv_slice_fast.lib``         timing model at FF
+   ``gemv_slice_typical.lib``      timing model at TT
+   ``gemv_slice.v``                final netlist
+   ``gemv_slice.sdc``              ``func`` constraints with the built tree
+   ==============================  ==========================================
+
+Each timing model is written in a session that loads only its own corner, so
+that the fast model keeps the fast clock-to-output, and from the constraints
+without the port driving cell, so that no arc includes it. The routed SPEF is
+``6_final.spef`` among the ECO variant's results. The views were written once
+from the signed-off database; sign-off does not check them. The constraints by
+mode are in the repository (``constraints/func.sdc`` and
+``constraints/shift.sdc``).

@@ -17,9 +17,10 @@ The block is hardened flat in ASAP7 as one level, at 941 ps on the core clock
 What you see at the ports and registers is given in the Markaryd-GEMV interface
 specification. This document gives the function, the pipelines, the clocks and
 resets, test, power and the floorplan, and derives the main sizes and margins.
-Figures measured so far come from the trial synthesis and the trial placement
-at commit bdc1a59. The stages after placement (clock tree, routing, sign-off)
-have not been run yet, and what this document says of them is the plan.
+Figures before routing come from the trial synthesis and the trial placement
+at commit bdc1a59. Routed figures come from the sign-off run from a clean
+checkout and the hold ECO after it, on commit 43974fd, whose layout passes
+sign-off (record: Sign-off from a clean checkout, and the hold ECO).
 
 .. table:: Fixed names
 
@@ -556,7 +557,6 @@ drives.
 Clock tree
 ==========
 
-The clock tree has not been built yet, and this section is the plan for it.
 The ``core_clk`` root is at the centre of the south edge. The tree is built for
 the port-register skew limit of 5% of the period (47 ps of the mean at every
 corner). The limit spans all four edges, and the tree is balanced to the edge
@@ -565,7 +565,34 @@ clock pins are left out of clock tree synthesis and joined to the register tree
 afterwards, so that each macro is clocked with the registers beside it.
 ``fabric_clk`` drives a small tree at the south centre. Cells use LVT first,
 and the specification's limit on SLVT is 35% of cells, which a project script
-counts. The trial placement has no SLVT cell.
+counts.
+
+The tree is built of ``BUFx12`` LVT buffers. After the builder, three steps
+complete it. A register that the builder left on a leaf more than 40 um away
+is moved to the nearest leaf of its own subtree, because one such register
+had 125 ps of clock-pin slew. The port registers are then balanced to the mean
+arrival: delay buffers come out of the ungated root, early leaves get delay,
+and late groups move up one level. Last, each macro's clock pin joins the
+register tree beside it.
+
+.. table:: Clock tree on the routed layout (SS unless noted)
+
+   ===============================  ==========  ==============
+   Figure                           Measured    Limit
+   ===============================  ==========  ==============
+   insertion delay, mean            348 ps
+   skew over all registers          138 ps
+   port registers from the mean     45.0 ps     47 ps (5%)
+   clock-pin slew, TT               25.4 ps     60 ps
+   SLVT cells                       0%          35%
+   ===============================  ==========  ==============
+
+Hold after routing is mended by an ECO on the routed block. The scan steps
+from a ``pt_out`` register, on the early port-register tree, into a register
+behind a clock gate have only a flop's delay against about 95 ps of skew, and
+extraction read them up to 30 ps worse than the global-route estimate. The ECO
+extracts the routed block, adds delay cells at a 6 ps margin at the slow and
+the fast corner, and routes the block again.
 
 Power grid
 ==========
@@ -581,12 +608,17 @@ follows:
 * M7 straps under the M9 straps, which join M6 to the mesh.
 * An M8 and M9 mesh of 1.6 um straps, with VDD and VSS alternating every
   10.8 um. The M9 straps are the block's supply pins.
+* Around each memory, a halo 0.08 um inside the rows' halo. At the full halo
+  the rail on the edge of the last row under a memory lost its vias to M5 for
+  the memory's width, and the drop there reached 3.05%.
 
 The specification's limit on static IR drop is 3% on each rail, which is about
 19 mV at 0.63 V. It is this level's own share, since the top level's drop adds
 to it. The memories are assumed to draw 4 mW for each 256x128, 3 mW for each
 64x256 and 1 mW for the 128x64, 18 mW in all, and the logic power comes from
-the activity of the workload run. The IR drop has not been computed yet.
+the activity of the workload run. With the M9 straps as sources, the worst
+static drop on the routed layout is 15.4 mV on VDD, 2.20% of the typical
+0.7 V supply at which sign-off takes it, with 64.2 mW of power.
 
 Floorplan
 =========
@@ -616,6 +648,11 @@ The utilization is 46.99%. The die is 250.29 um by 166.86 um, 1.5 to 1, with
 the core 1.08 um inside each edge. The plan had estimated 8,500 um2 of cells
 and a 228 um by 152 um core. The cells came to a third more, mainly in the
 rotation unit (section Number of decoders).
+
+On the netlist of the signed-off run (11,267.9 um2 of cells as scan flops),
+the same rule gives a die of 249.48 um by 166.32 um (41,493 um2) at 47.06%,
+which is the outline proposed for the RTL freeze. The signed-off layout keeps
+the outline above, on which that netlist starts at 46.8%.
 
 Drawing
 -------

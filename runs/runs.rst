@@ -3,8 +3,9 @@ Runs
 
 Each row is one flow run of the full-size ``gemv_slice``. Timing is at the slow
 corner (SS, 0.63 V, 100 C) in ``func`` mode with the 5% derates and the
-specification's uncertainty, hold at the fast corner. Before the clock tree the
-clocks are ideal. Area is the standard-cell area without fill and taps.
+specification's uncertainty. Hold is the worst over the corners that the run
+timed. Before the clock tree the clocks are ideal. Area is the standard-cell
+area without fill and taps.
 
 =====================  ==========  =========  =======  ========  ==========  =======  =========  ===================
 Run                    Stage       WNS (ps)   TNS      Hold      Overflow    DRC      Cells      Area (um2)
@@ -15,6 +16,8 @@ trial-place, CPC 8     placement   +32.6      0        n/a       0           n/a
 trial-place, CPC 4     placement   +55.6      0        -14.6     0           n/a      75,747     11,366 (+7,838 mem)
 first-route, CPC 4     GDS         +3.3       0        -3.1      0           0        81,863     12,190 (+7,838 mem)
 second-route, CPC 4    GDS         +24.9      0        -5.3      0           0        84,468     12,477 (+7,838 mem)
+clean-checkout, CPC 4  GDS         +27.5      0        -14.7     0           0        84,459     12,477 (+7,838 mem)
+hold ECO, CPC 4        GDS         +26.1      0        +4.9      0           0        84,617     12,493 (+7,838 mem)
 =====================  ==========  =========  =======  ========  ==========  =======  =========  ===================
 
 Records:
@@ -24,3 +27,7 @@ Records:
   placement and global route.
 * ``first_full_run.rst`` is the first routed layout and full sign-off run, and
   the AHB slave encoding fault that it found.
+* ``clean_signoff.rst`` is the sign-off run from a clean checkout, the hold
+  ECO after it, whose layout passes sign-off, and the proposed freeze
+  outline. ``signoff.csv`` holds that run's figures, written by ``make
+  signoff SIGNOFF_ARGS=--record``.

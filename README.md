@@ -9,42 +9,42 @@ and returns one exact 32-bit sum per row. A 512-bit bus passes through the
 block in two core cycles. The core clock is 941 ps (1.0625 GHz) and the
 AHB-Lite configuration port runs on an asynchronous 500 MHz fabric clock.
 
-![Routed layout](runs/routed.png)
+![Signed-off layout](runs/signed_off.png)
 
-The block is **not signed off**. It is routed to GDS on its designed floorplan
-at the full clock, and the first full sign-off run passed 20 checks (DRC, LVS,
-routing, gate-level simulation, equivalence, setup timing among them). The
-misses stand in `signoff/pending` and in the run record
-`runs/first_full_run.rst`. One of them was a functional fault found by the
-power run (the AHB slave's recoded state machine could not leave an all-zero
-power-up code); the RTL is fixed at commit 69b8ae6. A second layout on the
-fixed RTL gives setup +24.9 ps with the port registers within their skew limit;
-it still misses hold by 5.3 ps on 3 scan endpoints, clock slew on one pin and
-IR drop by 0.05 points (3.05%), and only its timing and layout checks have
-run.
+The routed layout passes sign-off: `signoff run signoff/gemv_slice.toml` ends
+in **SIGNOFF PASS** (27 checks passed, none open) on the layout that `make
+signoff` builds from a clean checkout, through the hold ECO on the routed
+block. The figures below come from that run, on commit 43974fd; its record is
+*Sign-off from a clean checkout, and the hold ECO* in `runs/`, and
+`runs/signoff.csv` holds its recorded figures. The pending list is empty.
 
 ## Targets and results
 
-Layout figures come from the first full sign-off run on the routed database of
-the RTL at commit 4a8d60f (`runs/first_full_run.rst`); the bench figures from
-the current commit.
-
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 941 ps, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +3.3 ps | first full run |
-| Hold at SS and FF, 8 ps uncertainty | -3.1 ps at FF, 20 scan-in endpoints (open) | first full run |
-| Fabric clock 2.0 ns, 60 ps setup uncertainty | met | first full run |
-| Port budgets: act 376 ps, code 470, res 376, pass-through 470, AHB 900 | met within the setup slack above | first full run |
-| Port registers within 5% (47 ps) of the mean clock arrival | 77 ps at SS (open) | first full run |
+| Core clock 941 ps, SS 0.63 V 100 C, 5% OCV, 28 ps setup uncertainty | setup slack +26.1 ps | hold ECO |
+| Hold at SS, TT and FF, 8 ps uncertainty, both modes | +4.9 ps (FF), +6.0 ps (SS) | hold ECO |
+| Fabric clock 2.0 ns, 60 ps setup uncertainty | met | hold ECO |
+| Port budgets: act 376 ps, code 470, res 376, pass-through 470, AHB 900 | met within the setup slack above | hold ECO |
+| Port registers within 5% (47 ps) of the mean clock arrival | 45.0 ps at SS | hold ECO |
+| Clock-pin slew at TT at most 60 ps | 25.4 ps | hold ECO |
 | Pass-through latency exactly two core cycles | checked every cycle in every bench run | testbench |
 | Rotation at most 12 cycles from the second beat to the last write | 9, 10 with a sign write (RTL assertion) | testbench |
 | Decode rate at least 99.5% | 100.00 | `+test=workload` |
-| Outline width 1.5 x height, 47% starting utilization | 250.29 x 166.86 um, 47.0% (49.4% routed) | trial synthesis, first full run |
-| Signal routing M1 to M7, grid on M8 and M9 | M2 to M7, no router or DRC marker | first full run |
-| SLVT at most 35% of cells | 0% of 81,863 | first full run |
-| Static IR drop at most 3% per rail | not measured (the power run failed) | first full run |
-| About 52,000 placed cells | 81,863 (4 decoders; 87,993 placed with 8 before the tree) | first full run, trial synthesis |
-| Sign-off (`signoff run signoff/gemv_slice.toml`) | SIGNOFF FAIL, 20 checks passed, misses listed | first full run |
+| Outline width 1.5 x height, 47% starting utilization | 250.29 x 166.86 um, 46.8% on the current netlist (50.1% routed); 249.48 x 166.32 um proposed for the freeze | clean checkout |
+| Signal routing M1 to M7, grid on M8 and M9 | M2 to M7, no router or DRC marker; the `lvs` check passes (wiring traced to the cell pins, since the kit has no LVS deck) | hold ECO |
+| SLVT at most 35% of cells | 0% of 84,617 | hold ECO |
+| Static IR drop at most 3% per rail | 2.20% (15.4 mV) | hold ECO |
+| Power (workload, TT) | 64.2 mW, an estimate with the memories at the specification's figures | hold ECO |
+| Line and branch coverage at least 90% | 99.54% and 99.50% | hold ECO |
+| About 52,000 placed cells | 84,617 (4 decoders) | hold ECO |
+| Sign-off (`signoff run signoff/gemv_slice.toml`) | SIGNOFF PASS, 27 checks | hold ECO |
+
+The cell count stays well above the plan's estimate of 52,000, because the
+rotation unit alone maps to about 38,000 cells; the stock full-adder map has
+not been tried. The port-register skew is 2 ps under its limit, the figure
+nearest to one. The code format has not been checked against an external
+encoder, because none is available.
 
 ## Layout of the repository
 
@@ -55,7 +55,7 @@ the current commit.
 | `model/` | Python reference model; `model/make_cases.py` writes `tests/cases/` |
 | `tests/` | test cases, the four-state reset check, the scan shift bench |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | the flow's settings and hook scripts (floorplan, pins, macros, grid, scan, clock tree) |
+| `flow/` | the flow's settings and hook scripts (floorplan, pins, macros, grid, scan, clock tree, routing, hold ECO, hand-off views) |
 | `scripts/` | the project's own checks (floorplan, constraints, Vt share, scan shift) |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification (`plan.rst`), interface, integration notes, verification, design review |
@@ -74,7 +74,9 @@ database.
 |---|---|
 | `make place` | synthesis, floorplan, grid and placement in `build/flow/` |
 | `make final` | clock tree, routing and the final database and GDS |
-| `make signoff` | everything to GDS, then `signoff run` with every check, the four-state check, the scan shift simulation, the Vt count and the floorplan check |
+| `make eco` | the hold ECO on the routed block, then its final database and GDS (variant `cpc4_eco`, the layout that sign-off reads) |
+| `make signoff` | everything through the ECO, then `signoff run` with every check, the four-state check, the scan shift simulation, the Vt count and the floorplan check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make handoff` | timing views at three corners, the abstract, netlist, SDC and GDS for the top level, in `build/handoff/` |
 
 `CODES_PER_CYCLE` defaults to 4; `make place CODES_PER_CYCLE=8` builds the
 eight-decoder variant in its own folder.
