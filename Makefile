@@ -5,6 +5,14 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 CODES_PER_CYCLE ?= 4
+# Threads of the layout stages (synthesis to the ECO stage). The placer, the
+# tree builder, the repairs and the routers give another layout at another
+# count, so the count is pinned to the one that the releases were built at,
+# whatever the machine. It is not part of the stage stamps: a build folder
+# made at another count must be emptied first (make clean-flow), and the stage
+# runner stops on one ($(STAMPS)/layout_threads).
+LAYOUT_THREADS ?= 12
+# Threads of everything else (views, checks, reports)
 THREADS ?= 8
 VARIANT ?= cpc$(CODES_PER_CYCLE)
 
@@ -25,7 +33,7 @@ DONT_USE_SYNTH = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS_ARGS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
-	CODES_PER_CYCLE=$(CODES_PER_CYCLE) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+	CODES_PER_CYCLE=$(CODES_PER_CYCLE) NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS='$(DONT_USE)' \
 	OPENROAD_EXE=$(OPENROAD) OPENSTA_EXE=$(shell command -v sta) YOSYS_EXE=$(shell command -v yosys) \
 	$(if $(RTL_FILES),RTL_FILES='$(RTL_FILES)') $(if $(OUTLINE_FILE),OUTLINE_FILE=$(OUTLINE_FILE))
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_ARGS)
@@ -40,6 +48,10 @@ SETTINGS = CODES_PER_CYCLE=$(CODES_PER_CYCLE) DONT_USE=$(DONT_USE_SYNTH)/$(DONT_
 # when its result is missing.
 define stage
 	@mkdir -p $(STAMPS)
+	@if [ -f $(STAMPS)/layout_threads ] && [ "$$(cat $(STAMPS)/layout_threads)" != "$(LAYOUT_THREADS)" ]; then \
+	  echo "$(1): this build folder was made at $$(cat $(STAMPS)/layout_threads) threads, not $(LAYOUT_THREADS): make clean-flow first"; \
+	  exit 1; \
+	fi; echo $(LAYOUT_THREADS) > $(STAMPS)/layout_threads
 	@hash=$$( { echo '$(SETTINGS)'; sha256sum $(2); } | sha256sum | cut -c1-64 ) || exit 1; \
 	if [ -f $(4) ] && [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
 	  echo "$(1): up to date"; \
@@ -104,29 +116,54 @@ ECO_RUN = mkdir -p $(ECO_RESULTS) && \
 eco: final
 	$(call stage,eco,$(STAMPS)/final $(FLOW_COMMON) flow/eco_reroute.tcl flow/fastroute.tcl,,$(ECO_RESULTS)/6_final.gds,$(ECO_RUN))
 
-# Views of the routed block for the top level, one session a corner, then each
-# model timed against the block. A database given as VIEW_RESULTS is taken as
-# it stands, without the flow; VIEW_COMMIT then names the commit that built it.
+# Views of the routed block for the top level, one session a corner and mode,
+# then each raw model calibrated against the block and timed again. A database
+# given as VIEW_RESULTS is taken as it stands, without the flow; VIEW_COMMIT
+# then names the commit that built it.
 HANDOFF ?= $(CURDIR)/build/handoff/$(VARIANT)
 VIEW_CORNERS = slow fast typical
+VIEW_MODES = func shift
 VIEW_RESULTS ?= $(ECO_RESULTS)
 VIEW_ENV = VIEW_VT='$(or $(ASAP7_USE_VT),LVT)' VIEW_RESULTS=$(VIEW_RESULTS) VIEW_DIR=$(HANDOFF) \
 	PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) $(if $(VIEW_COMMIT),VIEW_COMMIT='$(VIEW_COMMIT)')
+STA = $(shell command -v sta)
+view_lib = $(HANDOFF)/gemv_slice_$(if $(filter shift,$(1)),shift_)$(2).lib
+time_model = VIEW_CORNER=$(2) VIEW_MODE=$(1) VIEW_DIR=$(HANDOFF) PROJECT_DIR=$(CURDIR) VIEW_LIB=$(3) VIEW_PORTS=$(4) \
+	$(STA) -no_splash -exit flow/model_ports.tcl > $(HANDOFF)/work/$(notdir $(4:.tsv=.log)) 2>&1 \
+	|| { tail -20 $(HANDOFF)/work/$(notdir $(4:.tsv=.log)); exit 1; };
 
+# The corners run side by side, each as a func session and then a shift
+# session, which reads the func session's extraction.
 handoff: $(if $(filter $(ECO_RESULTS),$(VIEW_RESULTS)),eco)
-	mkdir -p $(HANDOFF)
-	$(foreach corner,$(VIEW_CORNERS),echo "handoff: $(corner) corner"; VIEW_CORNER=$(corner) $(VIEW_ENV) \
-	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/handoff.tcl > $(HANDOFF)/$(corner).log 2>&1 \
-	  || { tail -20 $(HANDOFF)/$(corner).log; exit 1; };)
-	$(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) VIEW_DIR=$(HANDOFF) \
-	  $(shell command -v sta) -no_splash -exit flow/handoff_ports.tcl > $(HANDOFF)/ports_$(corner).log 2>&1 \
-	  || { tail -20 $(HANDOFF)/ports_$(corner).log; exit 1; };)
+	mkdir -p $(HANDOFF)/work
+	$(foreach corner,$(VIEW_CORNERS),( $(foreach mode,$(VIEW_MODES),echo "handoff: $(corner) corner, $(mode)" && \
+	  VIEW_CORNER=$(corner) VIEW_MODE=$(mode) $(VIEW_ENV) \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/handoff.tcl > $(HANDOFF)/$(mode)_$(corner).log 2>&1 && ) \
+	  true || { tail -20 $(HANDOFF)/*_$(corner).log; exit 1; } ) & pids="$$pids $$!";) \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
+	  $(call time_model,$(mode),$(corner),$(HANDOFF)/work/raw_$(mode)_$(corner).lib,$(HANDOFF)/work/raw_model_$(mode)_$(corner).tsv) \
+	  python3 scripts/calibrate_model.py --raw $(HANDOFF)/work/raw_$(mode)_$(corner).lib \
+	    --block $(HANDOFF)/work/block_$(mode)_$(corner).tsv --model $(HANDOFF)/work/raw_model_$(mode)_$(corner).tsv \
+	    --out $(call view_lib,$(mode),$(corner)) || exit 1;))
+	$(MAKE) --no-print-directory model-ports
 	cat $(HANDOFF)/clocks_*.txt $(HANDOFF)/ports_slow.txt
 
-# Read the views back and compare their outlines and pins
+# Time each model under its budget SDC and compare it with the block, port by
+# port (ports_CORNER.txt)
+.PHONY: model-ports
+model-ports:
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
+	  $(call time_model,$(mode),$(corner),$(call view_lib,$(mode),$(corner)),$(HANDOFF)/work/model_$(mode)_$(corner).tsv)))
+	python3 scripts/model_ports.py --views $(HANDOFF)
+
+# Time the models again, then read every view back and compare outlines and pins
 .PHONY: check-views
 check-views:
-	python3 scripts/check_views.py --views $(HANDOFF) --def $(VIEW_RESULTS)/6_final.def
+	status=0; \
+	$(MAKE) --no-print-directory model-ports || status=1; \
+	python3 scripts/check_views.py --views $(HANDOFF) --def $(VIEW_RESULTS)/6_final.def || status=1; \
+	exit $$status
 
 # Project checks on the globally placed database
 CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb

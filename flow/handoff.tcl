@@ -1,6 +1,7 @@
 # Block views for the top level
 
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 set tag [dict get {slow SS fast FF typical TT} $corner]
 set view_dir $::env(VIEW_DIR)
 set work_dir $view_dir/work
@@ -70,19 +71,22 @@ read_db $database
 
 # Extract the routed block with the platform's rules and via resistance.
 # The kit ships one set of rules, so every corner gets the same parasitics.
-source $platform_dir/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $work_dir/$corner.spef
-copy_view $view_dir/gemv_slice_$corner.spef "// %s" $work_dir/$corner.spef
-file delete $work_dir/$corner.spef
+# The shift session reads the view that the func session wrote.
+if {$mode eq "func"} {
+  source $platform_dir/setRC.tcl
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $work_dir/$corner.spef
+  copy_view $view_dir/gemv_slice_$corner.spef "// %s" $work_dir/$corner.spef
+  file delete $work_dir/$corner.spef
+  puts "Views: extracted the $corner corner in [expr {[clock seconds] - $started}] s"
+}
 read_spef $view_dir/gemv_slice_$corner.spef
-puts "Views: extracted the $corner corner in [expr {[clock seconds] - $started}] s"
 
-# Read the functional constraints without port drivers, so that no arc
-# includes a driving cell, and time from the built tree
-set text [regsub -all -line {^set_driving_cell .*\n} [read_text $project_dir/constraints/func.sdc] ""]
-set model_sdc $work_dir/func_$corner.sdc
+# Read the mode's constraints without port drivers, so that no arc includes a
+# driving cell, and time from the built tree
+set text [regsub -all -line {^set_driving_cell .*\n} [read_text $project_dir/constraints/$mode.sdc] ""]
+set model_sdc $work_dir/${mode}_$corner.sdc
 set sink [open $model_sdc w]
 puts -nonewline $sink $text
 close $sink
@@ -90,31 +94,45 @@ set ::clock_tree_built 1
 source $model_sdc
 set_propagated_clock [all_clocks]
 
+# Hold the clock gates' test enables at 0 in shift. OpenSTA passes no rising
+# edge through a gate whose test enable is held at 1, so the gated registers
+# would go untimed, while the gate itself passes the clock either way.
+if {$mode eq "shift"} {
+  set gates [get_cells -filter "ref_name =~ ICG*" *]
+  set_case_analysis 0 [get_pins -of_objects $gates -filter "direction == input && name == SE"]
+  puts "Views: [llength $gates] clock gates held open in shift"
+}
+
 # Measure each clock's insertion delay over its registers, and the reference
 # register that the port budgets count from
-set clock_report [open $view_dir/clocks_$corner.txt w]
-puts $clock_report [format "%-11s %-6s %8s %8s %8s %8s %8s %8s  %s" \
-  clock corner mean min max spread early late reference]
-set reference [dict create]
-foreach clock {core_clk fabric_clk} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  set latencies [lmap {pin corners} $pins {lindex $corners 1}]
-  set mean [expr {[dict get $means [lindex [dict keys $means] 0]] * 1e12}]
-  set least [expr {[tcl::mathfunc::min {*}$latencies] * 1e12}]
-  set most [expr {[tcl::mathfunc::max {*}$latencies] * 1e12}]
-  set key [lindex [array names ::clock_arrival::chosen $clock,*] 0]
-  set vertex [lindex [$::clock_arrival::chosen($key) vertices] 0]
-  set early [expr {[lindex [::clock_arrival::edges $vertex rise min] 1] * 1e12}]
-  set late [expr {[lindex [::clock_arrival::edges $vertex rise max] 1] * 1e12}]
-  dict set reference $clock [list $early $late]
-  puts $clock_report [format "%-11s %-6s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f  %s" \
-    $clock $tag $mean $least $most [expr {$most - $least}] $early $late [lindex [split $key ,] 1]]
+if {$mode eq "func"} {
+  set clock_report [open $view_dir/clocks_$corner.txt w]
+  puts $clock_report [format "%-11s %-6s %8s %8s %8s %8s %8s %8s  %s" \
+    clock corner mean min max spread early late reference]
+  set reference [dict create]
+  foreach clock {core_clk fabric_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set latencies [lmap {pin corners} $pins {lindex $corners 1}]
+    set mean [expr {[dict get $means [lindex [dict keys $means] 0]] * 1e12}]
+    set least [expr {[tcl::mathfunc::min {*}$latencies] * 1e12}]
+    set most [expr {[tcl::mathfunc::max {*}$latencies] * 1e12}]
+    set key [lindex [array names ::clock_arrival::chosen $clock,*] 0]
+    set vertex [lindex [$::clock_arrival::chosen($key) vertices] 0]
+    set early [expr {[lindex [::clock_arrival::edges $vertex rise min] 1] * 1e12}]
+    set late [expr {[lindex [::clock_arrival::edges $vertex rise max] 1] * 1e12}]
+    dict set reference $clock [list $early $late]
+    puts $clock_report [format "%-11s %-6s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f  %s" \
+      $clock $tag $mean $least $most [expr {$most - $least}] $early $late [lindex [split $key ,] 1]]
+  }
+  close $clock_report
+  puts "Views: measured the clocks at [expr {[clock seconds] - $started}] s"
 }
-close $clock_report
 
-# Write the timing model. The block's supplies come out as plain inputs, so
-# turn them into power pins to match the abstract.
-write_timing_model -library_name gemv_slice_$corner $work_dir/$corner.lib
+# Write the raw timing model, which scripts/calibrate_model.py then shifts to
+# the block's slack. The block's supplies come out as plain inputs, so turn
+# them into power pins to match the abstract.
+set library [expr {$mode eq "func" ? "gemv_slice_$corner" : "gemv_slice_shift_$corner"}]
+write_timing_model -library_name $library $work_dir/$corner.lib
 set text [read_text $work_dir/$corner.lib]
 file delete $work_dir/$corner.lib
 set volts [dict get {SS 0.63 TT 0.70 FF 0.77} $tag]
@@ -131,7 +149,15 @@ if {$supplies != 2} {
   error "timing model: found $supplies of the 2 supply pins to convert"
 }
 set text [regsub {\n  nom_process } $text "\n  voltage_map (VDD, $volts);\n  voltage_map (VSS, 0);\n&"]
-write_view $view_dir/gemv_slice_$corner.lib "/* %s */" $text
+write_view $work_dir/raw_${mode}_$corner.lib "/* %s */" $text
+puts "Views: wrote the raw $mode model of the $corner corner at [expr {[clock seconds] - $started}] s"
+
+# Write every port's slack in the block, and the budget lines with their
+# ports, for the calibration and the model against block table
+source $project_dir/flow/port_slacks.tcl
+write_port_slacks $work_dir/block_${mode}_$corner.tsv
+write_budget_lines $model_sdc $work_dir/lines_${mode}_$corner.tsv
+puts "Views: timed every port of the $corner corner in $mode at [expr {[clock seconds] - $started}] s"
 
 # Write the port budgets for the top in both modes. Each delay counts from the
 # clock edge at the block's clock port: the insertion delay to the reference
@@ -180,42 +206,13 @@ proc budget_sdc {mode reference} {
   set text [string map [list "(ps, fF)" "at the block's ports (ps, fF)" "# Port drivers and loads" "# Port loads"] [join $paragraphs "\n\n"]]
   write_view $::view_dir/gemv_slice_${mode}_$::corner.sdc "# %s" "$text\n\n# Insertion delays added to the budgets, measured in func mode\n[join $notes \n]\n"
 }
-budget_sdc func $reference
-budget_sdc shift $reference
-
-# Report the worst port of each budget line, for the comparison with the model
-set port_report [open $work_dir/ports_$corner.tsv w]
-set heading ""
-set blank 1
-foreach line [split [read_text $model_sdc] "\n"] {
-  if {$blank && [regexp {^# (.+)$} $line -> text]} {
-    set heading $text
-  }
-  set blank [expr {$line eq ""}]
-  if {![regexp {^set_(input|output)_delay \{\*\}\$(\w+) -max (\S+) (.+)$} $line -> side variable budget objects]} {
-    continue
-  }
-  set ports [uplevel #0 [list subst $objects]]
-  set clock [lindex [set ::$variable] 1]
-  set row [list $heading $side $clock $budget $objects]
-  foreach path_delay {max min} {
-    set worst ""
-    foreach end [sta::find_timing_paths [expr {$side eq "input" ? "-from" : "-to"}] $ports -path_delay $path_delay \
-      -group_path_count 1 -endpoint_path_count 1] {
-      set slack [expr {[$end slack] * 1e12}]
-      if {$worst eq "" || $slack < [lindex $worst 1]} {
-        set point [get_property $end [expr {$side eq "input" ? "startpoint" : "endpoint"}]]
-        set worst [list [get_full_name $point] $slack]
-      }
-    }
-    lappend row {*}[expr {$worst eq "" ? {- -} : $worst}]
-  }
-  puts $port_report [join $row "\t"]
+if {$mode eq "func"} {
+  budget_sdc func $reference
+  budget_sdc shift $reference
 }
-close $port_report
 
 # Write the abstract, the netlist and the layout once, with the typical corner
-if {$corner eq "typical"} {
+if {$corner eq "typical" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $work_dir/gemv_slice.lef
   set text [read_text $work_dir/gemv_slice.lef]
   file delete $work_dir/gemv_slice.lef
@@ -240,4 +237,4 @@ if {$corner eq "typical"} {
   copy_view $view_dir/gemv_slice.v "// %s" $::env(VIEW_RESULTS)/6_final.v
   file copy -force $::env(VIEW_RESULTS)/6_final.gds $view_dir/gemv_slice.gds
 }
-puts "Views: wrote the $corner corner to $view_dir in [expr {[clock seconds] - $started}] s"
+puts "Views: wrote the $corner corner in $mode to $view_dir in [expr {[clock seconds] - $started}] s"

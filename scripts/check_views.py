@@ -421,24 +421,29 @@ def compare_ports(label, ports, netlist):
     return problems
 
 
-def check_liberty(corner, liberty, netlist):
-    problems = compare_ports(f"{corner} Liberty", liberty["ports"], netlist)
+def check_liberty(corner, mode, liberty, netlist):
+    label = f"{corner} {mode} Liberty"
+    problems = compare_ports(label, liberty["ports"], netlist)
     if liberty["supplies"] != {"VDD": "primary_power", "VSS": "primary_ground"}:
-        problems.append(f"{corner} Liberty supplies are {liberty['supplies']}")
+        problems.append(f"{label} supplies are {liberty['supplies']}")
     volts = float(liberty["nominal"]["nom_voltage"] or "nan")
     if abs(volts - CORNERS[corner][1]) > 1e-6:
-        problems.append(f"{corner} Liberty is at {volts} V, not {CORNERS[corner][1]} V")
+        problems.append(f"{label} is at {volts} V, not {CORNERS[corner][1]} V")
+
+    # In shift, only the chains' ends must have arcs, since scan_en closes every functional input
     for name, (direction, _) in netlist.items():
+        if mode == "shift" and not name.startswith("scan_"):
+            continue
         bits = [bit for bit in liberty["arcs"] if bit == name or bit.startswith(name + "[")]
         for bit in bits:
             kinds = liberty["arcs"][bit]
             if direction == "output" and "rising_edge" not in kinds:
-                problems.append(f"{corner} Liberty output {bit} has no clock-to-output arc")
+                problems.append(f"{label} output {bit} has no clock-to-output arc")
             if direction == "input" and bit not in UNTIMED_INPUTS and not kinds & {"setup_rising", "recovery_rising"}:
-                problems.append(f"{corner} Liberty input {bit} has no setup arc")
+                problems.append(f"{label} input {bit} has no setup arc")
     for clock in ("core_clk", "fabric_clk"):
         if "max_clock_tree_path" not in liberty["clocks"].get(clock, {}):
-            problems.append(f"{corner} Liberty clock {clock} has no insertion delay")
+            problems.append(f"{label} clock {clock} has no insertion delay")
     return problems
 
 
@@ -534,16 +539,17 @@ def main():
         print(f"check_views: LEF {lef['size'][0]} x {lef['size'][1]} um, {len(lef['pins'])} pins, die {die[0]} x {die[1]} um")
 
         # Timing models
-        insertion = {}
-        for corner in CORNERS:
-            path = views / f"{DESIGN}_{corner}.lib"
-            liberty = read_liberty(path)
-            origins[path.name] = origin(path, read(path), "/*", " */")
-            problems += check_liberty(corner, liberty, netlist)
-            insertion[corner] = liberty["clocks"].get("core_clk", {}).get("max_clock_tree_path", 0.0)
-            print(f"check_views: {path.name} has {len(liberty['ports'])} ports, core_clk insertion up to {insertion[corner]:.1f} ps")
-        if not insertion["fast"] < insertion["typical"] < insertion["slow"]:
-            problems.append(f"core_clk insertion does not rise from fast to slow: {insertion}")
+        for mode in MODES:
+            insertion = {}
+            for corner in CORNERS:
+                path = views / f"{DESIGN}_{'' if mode == 'func' else mode + '_'}{corner}.lib"
+                liberty = read_liberty(path)
+                origins[path.name] = origin(path, read(path), "/*", " */")
+                problems += check_liberty(corner, mode, liberty, netlist)
+                insertion[corner] = liberty["clocks"].get("core_clk", {}).get("max_clock_tree_path", 0.0)
+                print(f"check_views: {path.name} has {len(liberty['ports'])} ports, core_clk insertion up to {insertion[corner]:.1f} ps")
+            if not insertion["fast"] < insertion["typical"] < insertion["slow"]:
+                problems.append(f"{mode} core_clk insertion does not rise from fast to slow: {insertion}")
 
         # Budgets and parasitics
         for corner in CORNERS:

@@ -120,13 +120,75 @@ command = "make check-views"
 says = "LEF has no port act_valid"
 needs = [
   "build/handoff/cpc4/gemv_slice.v",
+  "build/handoff/cpc4/gemv_slice.lef",
   "build/handoff/cpc4/gemv_slice.gds",
   "build/handoff/cpc4/gemv_slice_slow.lib",
-  "build/handoff/cpc4/gemv_slice_typical.lib",
-  "build/handoff/cpc4/gemv_slice_fast.lib",
+  "build/handoff/cpc4/gemv_slice_shift_slow.lib",
   "build/handoff/cpc4/gemv_slice_slow.spef",
+  "build/handoff/cpc4/gemv_slice_func_slow.sdc",
+  "build/handoff/cpc4/work/block_func_slow.tsv",
+  "build/handoff/cpc4/work/lines_func_slow.tsv",
+  "build/handoff/cpc4/gemv_slice_shift_slow.sdc",
+  "build/handoff/cpc4/work/block_shift_slow.tsv",
+  "build/handoff/cpc4/work/lines_shift_slow.tsv",
+  "build/handoff/cpc4/gemv_slice_typical.lib",
+  "build/handoff/cpc4/gemv_slice_shift_typical.lib",
   "build/handoff/cpc4/gemv_slice_typical.spef",
+  "build/handoff/cpc4/gemv_slice_func_typical.sdc",
+  "build/handoff/cpc4/work/block_func_typical.tsv",
+  "build/handoff/cpc4/work/lines_func_typical.tsv",
+  "build/handoff/cpc4/gemv_slice_shift_typical.sdc",
+  "build/handoff/cpc4/work/block_shift_typical.tsv",
+  "build/handoff/cpc4/work/lines_shift_typical.tsv",
+  "build/handoff/cpc4/gemv_slice_fast.lib",
+  "build/handoff/cpc4/gemv_slice_shift_fast.lib",
   "build/handoff/cpc4/gemv_slice_fast.spef",
+  "build/handoff/cpc4/gemv_slice_func_fast.sdc",
+  "build/handoff/cpc4/work/block_func_fast.tsv",
+  "build/handoff/cpc4/work/lines_func_fast.tsv",
+  "build/handoff/cpc4/gemv_slice_shift_fast.sdc",
+  "build/handoff/cpc4/work/block_shift_fast.tsv",
+  "build/handoff/cpc4/work/lines_shift_fast.tsv",
+  "build/flow/results/asap7/gemv_slice/cpc4_eco/6_final.def",
+]
+
+# A timing model with one setup arc 20 ps optimistic: the port comparison must stop it
+[[fault]]
+name = "optimistic_model_arc"
+build = "python3 scripts/faults/optimistic_arc.py build/handoff/cpc4/gemv_slice_slow.lib act_valid 20"
+command = "make check-views"
+says = "FAIL: slow func setup act_valid"
+needs = [
+  "build/handoff/cpc4/gemv_slice.v",
+  "build/handoff/cpc4/gemv_slice.lef",
+  "build/handoff/cpc4/gemv_slice.gds",
+  "build/handoff/cpc4/gemv_slice_slow.lib",
+  "build/handoff/cpc4/gemv_slice_shift_slow.lib",
+  "build/handoff/cpc4/gemv_slice_slow.spef",
+  "build/handoff/cpc4/gemv_slice_func_slow.sdc",
+  "build/handoff/cpc4/work/block_func_slow.tsv",
+  "build/handoff/cpc4/work/lines_func_slow.tsv",
+  "build/handoff/cpc4/gemv_slice_shift_slow.sdc",
+  "build/handoff/cpc4/work/block_shift_slow.tsv",
+  "build/handoff/cpc4/work/lines_shift_slow.tsv",
+  "build/handoff/cpc4/gemv_slice_typical.lib",
+  "build/handoff/cpc4/gemv_slice_shift_typical.lib",
+  "build/handoff/cpc4/gemv_slice_typical.spef",
+  "build/handoff/cpc4/gemv_slice_func_typical.sdc",
+  "build/handoff/cpc4/work/block_func_typical.tsv",
+  "build/handoff/cpc4/work/lines_func_typical.tsv",
+  "build/handoff/cpc4/gemv_slice_shift_typical.sdc",
+  "build/handoff/cpc4/work/block_shift_typical.tsv",
+  "build/handoff/cpc4/work/lines_shift_typical.tsv",
+  "build/handoff/cpc4/gemv_slice_fast.lib",
+  "build/handoff/cpc4/gemv_slice_shift_fast.lib",
+  "build/handoff/cpc4/gemv_slice_fast.spef",
+  "build/handoff/cpc4/gemv_slice_func_fast.sdc",
+  "build/handoff/cpc4/work/block_func_fast.tsv",
+  "build/handoff/cpc4/work/lines_func_fast.tsv",
+  "build/handoff/cpc4/gemv_slice_shift_fast.sdc",
+  "build/handoff/cpc4/work/block_shift_fast.tsv",
+  "build/handoff/cpc4/work/lines_shift_fast.tsv",
   "build/flow/results/asap7/gemv_slice/cpc4_eco/6_final.def",
 ]
 
