@@ -59,6 +59,19 @@ clock-report:
 	done; \
 	exit $$status
 
+# Record pictures of a layout: cells by unit, the core_clk tree and the worst
+# setup path, each a PNG in PICTURE_DIR. The data goes to build/pictures/.
+PICTURE_DB ?= $(ECO_RESULTS)/6_final.odb
+PICTURE_DIR ?= runs
+PICTURE_DATA = build/pictures/$(notdir $(patsubst %/,%,$(dir $(abspath $(PICTURE_DB)))))_$(basename $(notdir $(PICTURE_DB)))
+
+.PHONY: pictures
+pictures: $(if $(filter $(ECO_RESULTS)/6_final.odb,$(PICTURE_DB)),eco)
+	mkdir -p $(PICTURE_DATA) $(PICTURE_DIR)
+	PICTURE_DB=$(PICTURE_DB) PICTURE_DATA=$(PICTURE_DATA) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD_RUN) scripts/layout_data.tcl
+	python3 scripts/draw_layout.py $(PICTURE_DATA) $(PICTURE_DIR)
+
 # Run every check even after a failure, and fail at the end if any failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=

@@ -9,8 +9,9 @@ review of the plan, and R2-1 to R2-4 from a second review of the fixed plan.
 The fixes are part of the Markaryd-GEMV slice specification and the
 Markaryd-GEMV interface specification. Findings on the layout were first
 judged at the trial synthesis and the trial placement at commit bdc1a59, and
-are closed with the routed layout of the sign-off run from a clean checkout
-(record: Sign-off from a clean checkout, and the hold ECO). The records are in
+were closed on the hold-ECO layout of the previous outline (record: Sign-off
+from a clean checkout, and the hold ECO). The release layout at the freeze
+outline passes the same checks (record: Closure at the freeze outline). The records are in
 runs/. Finding E8P-1 comes from the comparison of the code format with the
 published E8P12 codebook after the RTL freeze (record: Code format against the
 published E8P12 codebook). The other findings are covered by testbench runs,
@@ -119,9 +120,10 @@ runs.
      - The outline is derived from the scan-replaced synthesis with the
        macros.
      - Trial synthesis: 11,366 um2 of cells, 250.29 x 166.86 um die,
-       46.99% utilization, checked by the floorplan check. Routed: 50.1%
-       with the clock tree and repair buffers (12,477 um2 of cells), and
-       47.06% at the start on the current netlist.
+       46.99% utilization. Freeze outline: 249.48 x 166.32 um, 47.06% on the
+       frozen netlist and about 47.3% with the published code format,
+       checked by the floorplan check. Routed in the release run: 51.3% with
+       the clock tree and repair buffers (12,845 um2 of cells).
    * - DR-12
      - Stage s5 came to about 931 of 941 ps at SS.
      - moderate
@@ -129,9 +131,12 @@ runs.
        add moves into the accumulator loop.
      - Trial placement: WNS +55.6 ps, with the worst paths in the rotation
        and the dot array's half select. The accumulator loop showed +54 ps in
-       earlier trial placements. Routed and extracted at SS after the hold
-       ECO: +99 ps into the accumulator, +192 ps from the s5 registers to it
-       and +381 ps into s5, against a block WNS of +26.1 ps in the rotation.
+       earlier trial placements. Routed and extracted at SS on the hold-ECO
+       layout of the previous outline: +99 ps into the accumulator, +192 ps
+       from the s5 registers to it and +381 ps into s5, against a block WNS of
+       +26.1 ps in the rotation. In the release run the ten worst
+       ``core_clk`` endpoints all lie in the rotation unit, the worst at
+       +26.2 ps.
    * - R2-1
      - The code format was not fixed. "Even parity" could mean an even number
        of minus signs or an even coordinate sum, which decode opposite eighth

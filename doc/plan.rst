@@ -13,7 +13,7 @@ by the slice's logic.
 
 The block is hardened flat in ASAP7 as one level, at 941 ps on the core clock
 (1.0625 GHz), with six SRAM macros. It is built with four code decoders
-(``CODES_PER_CYCLE`` = 4), and the trial placement holds 75,747 cells.
+(``CODES_PER_CYCLE`` = 4), and the released layout holds 88,730 placed cells.
 What you see at the ports and registers is given in the Markaryd-GEMV interface
 specification. This document gives the function, the pipelines, the clocks and
 resets, test, power and the floorplan, and derives the main sizes and margins.
@@ -209,8 +209,8 @@ synthesized (``make synth``) and placed at commit bdc1a59.
 The block is built with 4, because its placed count is nearer the
 specification's estimate of 52,000 cells. The price is half the sweep rate.
 
-The planned size is the measured one: about 75,000 synthesized cells and about
-85,000 placed cells at ``CODES_PER_CYCLE`` = 4. The 52,000 of the
+The planned size is the measured one: about 75,700 synthesized cells and about
+88,700 placed cells at ``CODES_PER_CYCLE`` = 4 in the release run. The 52,000 of the
 specification is its original estimate. Both counts are far over it, mainly
 because the rotation unit alone maps to about 38,000 cells: about 6,500 flops
 and about 8,500 adder bits, which synthesis maps for speed. The design is
@@ -447,8 +447,10 @@ table below is an estimate for that reason.
    buffer (cycles 7 and 8)              the word register
    ===================================  =======================================
 
-At the trial placement no memory path was among the worst paths (section Trial
-placement), and those figures rest on the typical view as well.
+No memory path was among the worst paths at the trial placement (section
+Trial placement) or in the release run, whose ten worst ``core_clk`` endpoints
+all lie in the rotation unit (record Closure at the freeze outline). Both rest
+on the typical view of the macros.
 
 Clocks, resets and modes
 ========================
@@ -735,8 +737,9 @@ Outline
 
 Starting utilization counts the standard cells of the synthesized netlist,
 with every flop counted as its scan twin, and the macros, over the core area.
-``make outline`` derives the outline from the trial synthesis with four
-decoders and writes it to ``flow/outline.mk``.
+``make outline`` derives the outline from the current synthesis with four
+decoders and rewrites ``flow/outline.mk``. The first outline came from the
+trial synthesis.
 
 .. table:: Outline from the trial synthesis at commit bdc1a59
 
@@ -751,8 +754,8 @@ decoders and writes it to ``flow/outline.mk``.
    core, 248.13 x 164.70 um                    40,867.0
    ==========================================  ==========
 
-The utilization is 46.99%. The die is 250.29 um by 166.86 um, 1.5 to 1, with
-the core 1.08 um inside each edge. The plan had estimated 8,500 um2 of cells
+That outline had a utilization of 46.99% and a die of 250.29 um by 166.86 um,
+1.5 to 1, with the core 1.08 um inside each edge. The plan had estimated 8,500 um2 of cells
 and a 228 um by 152 um core. The cells came to a third more, mainly in the
 rotation unit (section Number of decoders).
 
@@ -830,8 +833,8 @@ Macros and heights
 ------------------
 
 The tallest column holds 4 um of north rows, 47 um of band, a 4 um gap and the
-84 um code buffers, 139 um in all, which leaves 25.7 um of the 164.70 um core
-height for the south rows under the code buffers. The macros are placed by
+84 um code buffers, 139 um in all, which leaves about 25.2 um of the 164.16 um
+core height for the south rows under the code buffers. The macros are placed by
 ``flow/macros.tcl`` from queries on the netlist, each with a 1.0 um by 1.08 um
 keep-out, and their tops line up at about y = 110.3 um.
 
@@ -852,7 +855,7 @@ The code buffers stand side by side at the west edge with pins facing east,
 6 um apart, and the western one's nets cross the eastern one on M5 and above.
 The sign store sits under the west end of the band. The three activation
 macros stand side by side in one row under the band. AB0 and AB1 face a shared
-20 um lane channel and AB2 faces the east region, which is 62.2 um wide, so
+20 um lane channel and AB2 faces the east region, which is 61.4 um wide, so
 write data drops a short way from the band and read data feeds lanes beside
 each macro. The accumulator and the result queue sit at the east edge beside
 the ``res_*`` pins. The macros block M1 to M4 only, and M5 to M7 route over
@@ -865,15 +868,15 @@ Pins
 =====  ==============================  ====  ======  ===========================
 Edge   Ports                           Pins  Length  Placement
 =====  ==============================  ====  ======  ===========================
-north  ``act_valid``, ``act_ready``,   1026  250 um  M5, 0.240 um apart, in
+north  ``act_valid``, ``act_ready``,   1026  249 um  M5, 0.240 um apart, in
        ``act_data``, ``pt_in``                       element order
-south  ``pt_out``, AHB, clocks,        635   250 um  M5, ``pt_out`` under
+south  ``pt_out``, AHB, clocks,        635   249 um  M5, ``pt_out`` under
        resets, scan                                  ``pt_in``, the rest in the
                                                      free slots nearest the
                                                      centre
-west   ``code_*``                      130   167 um  M4 and M6 in turn, under
+west   ``code_*``                      130   166 um  M4 and M6 in turn, under
                                                      the code buffers
-east   ``res_*``                       46    167 um  M4, 0.48 um apart, beside
+east   ``res_*``                       46    166 um  M4, 0.48 um apart, beside
                                                      the activation buffer row
 =====  ==============================  ====  ======  ===========================
 
@@ -884,8 +887,8 @@ M7 across the band and the macros.
 Trial placement
 ---------------
 
-The trial placement (``make place`` at commit bdc1a59, four decoders) is the
-last stage run so far. Timing is with ideal clocks.
+The trial placement (``make place`` at commit bdc1a59, four decoders) came
+before any clock tree or routing, so its timing is with ideal clocks.
 
 .. table:: Trial placement
 
@@ -908,8 +911,8 @@ rotation unit (stride 1 into the activation buffer write data through the pair
 stage, rounding and saturation, and stride 4 into stride 1, where strides 2
 and 1 share one cycle) and in the dot array (half select into the weight
 decode). Their common cause is an x1 scan flop that drives 9 to 17 loads over
-long wires, 140 to 165 ps from clock to output. The hold violations are left
-to the repair after the clock tree. The accumulator loop showed +54 ps in the
+long wires, 140 to 165 ps from clock to output. The hold violations were left
+to the repair after the clock tree (section Clock tree says how hold is closed). The accumulator loop showed +54 ps in the
 earlier trial placements, so the reduction is not where the worst paths lie.
 
 Verification

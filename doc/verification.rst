@@ -7,8 +7,10 @@ the Markaryd-GEMV slice specification and the Markaryd-GEMV interface
 specification and comes before the RTL. A self-checking testbench, written from
 the same documents, drives every port of ``gemv_slice`` and keeps its own
 reference in SystemVerilog. Its golden run
-ties that reference to the model's files. So far every run has been made on
-the RTL, with four decoders.
+ties that reference to the model's files. The bench runs on the RTL with four
+decoders. Gate-level simulation runs the same twelve runs on the synthesized
+and the final netlist, and the latency figure was also measured with eight
+decoders.
 
 Reference model
 ===============
@@ -359,8 +361,9 @@ when its input is missing.
        value
    * - ``scripts/scan_shift_sim.sh`` (``make scan-sim``)
      - traces all 16 chains in the netlist and shifts through them in
-       Verilator. It passes on the signed-off database in 128 s (chains of
-       823, 822 and 89 flops).
+       Verilator. It passes on the release database with all 16 chains
+       (record Closure at the freeze outline). On the hold-ECO layout of the
+       previous outline it took 128 s, with chains of 823, 822 and 89 flops.
      - a netlist with the scan input of one flop in chain 3 cut
    * - ``scripts/check_floorplan.tcl`` (in ``make ci-flow``)
      - outline, utilization, keep-outs, pin sides, macro orientation, routing
@@ -371,6 +374,17 @@ when its input is missing.
        layout has 0% of 88,730 cells.
      - a copy of the placed database with two cells in five swapped to their
        SLVT twins, which reads 40.0%
+   * - ``scripts/model_ports.py`` and ``scripts/check_views.py``
+       (``make check-views``)
+     - every timing model, timed again under its budget file, reads at every
+       port, corner and mode a setup and hold slack between the block's own
+       and 15 ps below it; the LEF, netlist, models, SPEF and SDC agree in
+       ports, outline, layers and origin
+     - a model with the setup arc of ``act_valid`` lowered by 20 ps, and an
+       abstract without the pin ``act_valid``
+   * - ``scripts/clock_tree.tcl`` (``make clock-report``)
+     - insertion delay and skew by sink group, at each corner and mode
+     - the gated subtrees in RVT, against a register skew limit of 188 ps
 
 ``make ci`` runs the model's self-check, the table check, the four-state check,
 the Yosys proofs (``make proofs``), ``signoff run --only
@@ -409,6 +423,11 @@ netlist, equivalence, the ``rtl`` check, the power run, DRC, ``lvs``,
 routing, crossings, and all ten faults of the configuration caught. The scan shift simulation (all 16
 chains), the four-state check, the SLVT count, the floorplan check, the
 clock-tree report and the view check pass on its database.
+
+Release 1.0.1 rebuilt that layout from an empty ``build/`` and judged it with
+the calibrated timing models (record: Release 1.0.1). ``signoff run
+--release`` ends in SIGNOFF PASS with 30 checks, the lock included, and all
+eleven faults caught, among them the model with one optimistic arc.
 
 Not verified yet
 ================

@@ -20,22 +20,27 @@ clean-checkout, CPC 4  GDS         +27.5      0        -14.7     0           0  
 hold ECO, CPC 4        GDS         +26.1      0        +4.9      0           0        84,617     12,493 (+7,838 mem)
 freeze, session ECO    GDS         +25.3      0        +7.8      0           26,674   88,730     12,845 (+7,838 mem)
 freeze, routed again   GDS         +26.2      0        +6.9      0           0        88,730     12,845 (+7,838 mem)
+release 1.0.1 rebuild  GDS         +26.2      0        +6.9      0           0        88,730     12,845 (+7,838 mem)
 =====================  ==========  =========  =======  ========  ==========  =======  =========  ===================
 
 Records:
 
-* ``trial_synthesis.rst`` decides ``CODES_PER_CYCLE`` and the outline.
+* ``trial_synthesis.rst`` decides ``CODES_PER_CYCLE`` and the first outline,
+  which held until the freeze outline.
 * ``trial_placement.rst`` judges the rotation band and the reduction at
   placement and global route.
 * ``first_full_run.rst`` is the first routed layout and full sign-off run, and
   the AHB slave encoding fault that it found.
-* ``clean_signoff.rst`` is the sign-off run from a clean checkout, the hold
-  ECO after it, whose layout passes sign-off, and the proposed freeze
-  outline. ``signoff.csv`` holds that run's figures, written by ``make
-  signoff SIGNOFF_ARGS=--record``.
+* ``clean_signoff.rst`` is the sign-off run from a clean checkout and the hold
+  ECO after it, whose layout passed sign-off on the previous outline, and the
+  freeze outline that it proposed. Its figures stood in ``signoff.csv`` until
+  the release run renewed them.
 * ``codebook.rst`` is the comparison of the code format with the published
   E8P12 codebook, the failing self-check behind the RTL change.
 * ``freeze_closure.rst`` is the closure at the freeze outline: the hold gap
   and the margin, the port-tree trials, the ECO in the routing session and
   why its wiring is not kept, hold cells by stage, the ten worst setup paths,
   and the release run. ``signoff.csv`` now holds that run's figures.
+* ``release_1_0_1.rst`` is the rebuild of the release 1.0 layout from an empty
+  ``build/``, the calibrated timing models with the ``shift`` models, the
+  stage times, the layout pictures and the sign-off run of release 1.0.1.

@@ -10,20 +10,22 @@ passes through the block in two core cycles. The core clock is 941 ps
 (1.0625 GHz) and the AHB-Lite configuration port runs on an asynchronous
 500 MHz fabric clock.
 
-![Layout of the release run](runs/signed_off.png)
+![Placement of release 1.0.1 by unit](runs/layout_units.png)
 
 The layout passes sign-off: `signoff run signoff/gemv_slice.toml --release`
-ends in **SIGNOFF PASS** (29 checks passed, none open, faults and release bars
-included) on the layout that `make signoff` builds from a clean checkout at
-the frozen outline. The pending list is empty.
+ends in **SIGNOFF PASS** (30 checks passed, the lock included, none open,
+all 11 faults caught) on the layout of
+release 1.0.1, which `make signoff` builds from a clean checkout at the frozen
+outline. The pending list is empty. The `core_clk` tree and the worst setup
+path are drawn in `runs/clock_tree.png` and `runs/worst_setup_path.png`.
 
 ## Targets and results
 
-Every figure comes from the release run: `make signoff` from an empty
-`build/` in a clean checkout, whose layout stages ran at commit f1c9fc4, then
-`signoff run --record` and `signoff run --release` on that layout at commit
-f346fe1 (record *Closure at the freeze outline* in `runs/`, figures in
-`runs/signoff.csv`).
+Every figure comes from the release 1.0.1 run: the layout stages from an
+empty `build/` in a fresh clone (`make eco`), then `make handoff` and
+`signoff run --release` at commit 38973d0 (record *Release 1.0.1* in `runs/`).
+The layout is that of release 1.0 (record *Closure at the freeze outline*,
+figures in `runs/signoff.csv`), and every figure below came out the same.
 
 | Target (specification) | Measured |
 |---|---|
@@ -42,47 +44,101 @@ f346fe1 (record *Closure at the freeze outline* in `runs/`, figures in
 | Static IR drop at most 3% per rail, shared with the top level | 2.22% (15.6 mV) in the block |
 | Power at the sustained workload, TT | 65.2 mW, an estimate with the memories at the specification's figures |
 | Line and branch coverage at least 90% | 99.54% and 99.50% |
-| Mutants killed | 97% of the draw, 95% of the control mutants |
+| Mutants killed | 97% of the draw (29 of 30), 85% of the control mutants (17 of 20), the design's own bench as a release counts them |
 | About 52,000 placed cells (the specification's estimate) | 88,730 placed, 75,715 synthesized at 4 decoders |
 
 ## Closed and open
 
 Closed at the freeze outline: the code format follows the published E8P12
-codebook (runs/codebook.rst); hold is closed at its causes (chain order,
-repair margin from the measured estimate-to-extraction gap, ECO); the port
-registers sit within 34.8 ps of the mean against the 40 ps target; the
-hand-off views are built and read back by `make check-views`.
+codebook (runs/codebook.rst), hold is closed at its causes (chain order,
+repair margin from the measured estimate-to-extraction gap, ECO), the port
+registers sit within 34.8 ps of the mean against the 40 ps target, and the
+hand-off views are built and read back by `make check-views`. Release 1.0.1
+calibrates the timing models to the block, so that at every corner and in
+both modes no port reads more slack in its model than in the block
+(doc/integration.rst, What the Liberty models contain).
 
-Open, none of them a sign-off limit:
+Open, none of them a sign-off limit. Each moves the layout, so the next
+release takes them:
 
 * The register clock skew is 176 ps at SS against the plan's 150 ps target
   (138 ps on the previous outline), and the mean insertion delay 358 ps
-  against 350. The early ungated registers and the gated subtrees set it
-  (doc/plan.rst, Clock tree). It costs hold cells: 9,049, against 5,865
-  before, 4,439 of them on scan steps, mostly from the 18 ps repair margin.
-* The ECO after routing routes the whole block again in a fresh session. The
-  router's incremental second pass in the routing session wrote a database with
-  thousands of spacing and minimum-area errors that it did not report, so its
-  wiring is discarded (record *Closure at the freeze outline*).
+  against 350. The gated subtrees and the early ungated registers set it
+  (doc/plan.rst, Clock tree).
+* 9,049 hold cells, 10% of the 88,730 placed cells, 4,439 of them on scan
+  steps. They come from the 176 ps of register clock skew and the 18 ps repair
+  margin at global route, which was set from the 99th percentile of the
+  estimate-to-extraction gap for every endpoint alike.
+* A clock buffer, `delaybuf_4_core_clk`, drives a net with no load. A trial
+  of the tree stage traced such buffers to the port step's move of late
+  groups up the tree (`flow/port_clocks.tcl`): a gate's clock pin that was
+  the only load of the buffer in front of it leaves that buffer on an empty
+  net.
+* The routing stage ends with a hold ECO and a second detailed route in the
+  same session, whose wiring the ECO stage throws away: the router's
+  incremental pass wrote a database with thousands of spacing and
+  minimum-area errors that it did not report, so the ECO stage routes every
+  signal net again in a fresh session (record *Closure at the freeze
+  outline*). The discarded pass costs 23 minutes of the build.
+* A full `make signoff` from an empty `build/` takes 4 h 10 min (section
+  Build time), most of it in global route with hold repair and in the two
+  detailed routes.
 * The planned size is the measured one, about 75,700 synthesized and 88,700
-  placed cells at 4 decoders; the specification's 52,000 was its original
-  estimate. The rotation unit alone maps to about 38,000 cells. The stock
+  placed cells at 4 decoders, against the specification's original estimate
+  of 52,000. The rotation unit alone maps to about 38,000 cells. The stock
   full-adder map has not been tried.
-* The Liberty models read up to 33 ps more setup slack and up to 68 ps more
-  output hold slack than the block (doc/integration.rst); shift mode has no
-  model.
+* Every cell is LVT. Leakage is 0.90 mW of the 65.2 mW at TT (1.4%, and 3.1%
+  of the 29.0 mW that the standard cells draw), too little to pay for a
+  threshold swap, so none was made.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the layout of the release run above. Its flow stages ran at
-commit f1c9fc4 and its sign-off at f346fe1; later commits change documents,
-records and report scripts only, none of them an input of a flow stage.
+| Release | Commit | Layout stages ran at | What changed | Rebuild |
+|---|---|---|---|---|
+| 1.0 | 5143b3c | 4c23d4a (synthesis to final), f1c9fc4 (ECO stage) | first signed-off layout at the freeze outline | `git checkout 5143b3c`, then `make signoff THREADS=12` from an empty `build/` |
+| 1.0.1 | 38973d0 | the layout of 1.0, rebuilt at 5143b3c and 38973d0 with equal stamps | timing models calibrated to the block at every corner, `shift` models, layout thread count pinned, layout record pictures | `git checkout 38973d0`, then `make signoff` from an empty `build/` |
+
+Every release is rebuilt from its commit alone. The layout stages run at
+`LAYOUT_THREADS` = 12 whatever the machine, since the placer, the tree builder,
+the repairs and the router give another layout at another thread count. A
+build folder made at another count is refused by the stage runner until
+`make clean-flow` empties it. `THREADS` sets the other steps (views, checks and
+reports), which do not change the layout.
+
 `make handoff` writes the views to `build/handoff/cpc4/`: `gemv_slice.gds`,
-`gemv_slice.lef`, `gemv_slice_{slow,typical,fast}.lib`, the SPEF of each
-corner, the netlist `gemv_slice.v`, and the top-level SDC of `func` and
-`shift` at each corner. Each text view names in its header the generator,
-the database and the commit, and `make check-views` reads them back.
+`gemv_slice.lef`, the timing models `gemv_slice_{slow,typical,fast}.lib`
+(`func`) and `gemv_slice_shift_{slow,typical,fast}.lib`, the SPEF of each
+corner, the netlist `gemv_slice.v`, the top-level SDC of `func` and `shift` at
+each corner, and `ports_CORNER.txt`, the models against the block. Each text
+view names in its header the generator, the database and the commit, and
+`make check-views` times the models again and reads every view back.
 `doc/integration.rst` is the guide for the top level.
+
+### Build time
+
+Measured on the release 1.0.1 rebuild from an empty `build/` (record
+*Release 1.0.1*), minutes:
+
+| Step | Minutes |
+|---|---|
+| synthesis | 4.6 |
+| floorplan and placement | 9.5 |
+| clock tree, with its repair | 17.7 |
+| global route, with hold repair (45 of it) | 51.7 |
+| detailed route, then the ECO pass in the same session (23 of it) | 66.4 |
+| final database and GDS | 4.2 |
+| ECO stage: hold repair and every signal net routed again | 44.3 |
+| views (`make handoff`) | 11.2 |
+| sign-off (`signoff run --release -j 12`; `make signoff` runs it at `-j 8`) | 29.7 |
+| the project's scripts: scan shift 4.2, clock-tree report 5.5, view check 0.6, the rest 0.4 | 10.7 |
+| total | 249.6 (4 h 10 min) |
+
+Another thread count gives another layout, so keep `LAYOUT_THREADS` at 12.
+The next release is to bring the whole run under four hours.
+
+Start a full `make signoff` from an empty `build/` at the beginning of a
+working session, since it takes over four hours. Later runs take only the
+stages whose inputs changed.
 
 ## Layout of the repository
 
@@ -94,9 +150,9 @@ the database and the commit, and `make check-views` reads them back.
 | `tests/` | test cases, figures typed in from the published codebook (`tests/fixtures/`), the four-state reset check, the scan shift bench, the Yosys proofs |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | the flow's settings and hook scripts (floorplan, pins, macros, grid, scan, clock tree, routing, hold ECO, hand-off views) |
-| `scripts/` | the project's own checks (floorplan, constraints, Vt share, scan shift, clock tree, hand-off views), the hold and path reports, the layout picture, and the fault builders under `scripts/faults/` |
+| `scripts/` | the project's own checks (floorplan, constraints, Vt share, scan shift, clock tree, hand-off views and models), the model calibration, the hold and path reports, the layout pictures, and the fault builders under `scripts/faults/` |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `doc/` | specification (`plan.rst`), interface, integration notes, verification, design review |
+| `doc/` | specification (`plan.rst`), interface, integration guide, verification, design review |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Building and testing
@@ -114,10 +170,12 @@ database.
 | `make place` | synthesis, floorplan, grid and placement in `build/flow/` |
 | `make final` | clock tree, routing with the hold ECO in the routing session, and the final database and GDS |
 | `make eco` | the ECO stage: extraction, any hold repair left, and every signal net routed again in a fresh session (variant `cpc4_eco`, the layout that sign-off reads) |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, SPEF, netlist and top-level SDC in `build/handoff/cpc4/`, then each model timed against the block |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF in `func` and `shift`, each calibrated to the block, SPEF, netlist and top-level SDC in `build/handoff/cpc4/`, then `make model-ports` |
+| `make model-ports` | times every model under its budget SDC and compares it with the block port by port (`ports_CORNER.txt`), failing outside 0 to 15 ps below the block |
 | `make signoff` | everything above, then `signoff run` with every check, the four-state check, the scan shift simulation, the Vt count, the floorplan check, the clock-tree report and the view check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make clock-report` | insertion delay and skew of each clock by sink group, at each corner and mode |
-| `make check-views` | reads the hand-off views back and compares their outlines and pins |
+| `make check-views` | `make model-ports`, then reads the hand-off views back and compares their outlines and pins |
+| `make pictures` | the layout by unit, the `core_clk` tree and the worst setup path of the routed block, as PNG pictures in `runs/` |
 | `make proofs` | the Yosys proofs behind the mutants that no port can show |
 
 `CODES_PER_CYCLE` defaults to 4; `make place CODES_PER_CYCLE=8` builds the
