@@ -244,9 +244,10 @@ less 1 ps. The header of each model says what was moved and by how much.
   ``scan_en`` has no arc, and neither has ``ahb_htrans[0]``, which the slave
   does not read.
 * ``gemv_slice_shift_CORNER.lib`` is the ``shift`` model, with ``scan_en``
-  held at 1: setup and hold on ``scan_in``, clock-to-output on ``scan_out``
-  and on the other outputs, whose registers shift too. The functional inputs
-  have no arc in it.
+  held at 1: setup and hold on ``scan_in`` and clock-to-output on
+  ``scan_out``. The other ports keep the arcs that the block still times in
+  shift, against the shift budget file's 10 ns clocks, so the same pins as in
+  the ``func`` model have arcs.
 
 The calibration is exact at the budgets' operating point, which is an ideal
 input edge and the loads of the budget file (4 fF, 8 fF on ``code_credit`` and
