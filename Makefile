@@ -91,11 +91,11 @@ place: global-place
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(RESULTS)/3_place.odb)
 
 cts: place
-	$(call stage,cts,$(STAMPS)/place $(FLOW_COMMON) flow/cts_setup.tcl flow/clock_nets.tcl flow/stray_sinks.tcl flow/port_clocks.tcl flow/memory_clocks.tcl flow/cts_finish.tcl,do-cts,$(RESULTS)/4_cts.odb)
+	$(call stage,cts,$(STAMPS)/place $(FLOW_COMMON) flow/cts_setup.tcl flow/clock_nets.tcl flow/stray_sinks.tcl flow/clock_balance.tcl flow/port_clocks.tcl flow/memory_clocks.tcl flow/cts_finish.tcl,do-cts,$(RESULTS)/4_cts.odb)
 
-# Detailed routing ends with the hold ECO (flow/eco.tcl) in the same session
+# Detailed routing alone: the ECO stage repairs hold and routes again
 route: cts
-	$(call stage,route,$(STAMPS)/cts $(FLOW_COMMON) flow/fastroute.tcl flow/grt_setup.tcl flow/eco.tcl,do-route,$(RESULTS)/5_route.odb)
+	$(call stage,route,$(STAMPS)/cts $(FLOW_COMMON) flow/fastroute.tcl flow/grt_setup.tcl,do-route,$(RESULTS)/5_route.odb)
 
 final: route
 	$(call stage,final,$(STAMPS)/route $(FLOW_COMMON) flow/final_setup.tcl flow/wire_stubs.tcl,do-finish do-gds,$(RESULTS)/6_final.gds)

@@ -598,15 +598,27 @@ afterwards, so that each macro is clocked with the registers beside it.
 and the specification's limit on SLVT is 35% of cells, which a project script
 counts.
 
-The tree is built of ``BUFx12`` LVT buffers. After the builder, three steps
-complete it. A register that the builder left on a leaf more than 40 um away
-is moved to the nearest leaf of its own subtree, because one such register
-had 125 ps of clock-pin slew. The port registers are then balanced to the mean
-arrival: delay buffers come out of the ungated root while the late side is
-over 30 ps, early leaves get a ``BUFx12`` in up to five rounds, late groups
-move up one level, and a ``BUFx2`` last delays each leaf still more than
-18 ps early. Last, each macro's clock pin joins the register tree at the
-level where its input hold is met.
+The tree is built of ``BUFx12`` LVT buffers. Before the builder runs, each
+clock gate is placed at the centre of its registers, since the builder roots
+each gated subtree at its gate. After the builder, four steps complete it. A
+register that the builder left on a leaf more than 40 um away is moved to the
+nearest leaf of its own subtree, because one such register had 125 ps of
+clock-pin slew. The builder's own delay buffers, which pad the small gates
+and the register root from a latency model that reads the gated subtrees up
+to 100 ps wrong at SS, are then taken out; the latest subtrees move up the
+tree, each move checked with the timer; and every early subtree is delayed at
+its top until all registers end within 60 ps of the latest
+(``flow/clock_balance.tcl``). The port registers are then trimmed to the mean
+arrival: early leaves get a ``BUFx12`` in up to five rounds, late groups move
+up one level unless that makes them later, and a ``BUFx2`` last delays each
+leaf still more than 18 ps early. Last, each macro's clock pin joins the
+register tree at the level where its input hold is met.
+
+Release 1.0.1 was built before the gate placement and the balance step, with
+the port step alone taking delay buffers out of the ungated root. The figures
+below are that release's. The changed tree has been judged at the tree stage,
+at global route and once after detailed routing, but not through the ECO
+stage or sign-off (record Clock tree for release 1.1).
 
 Targets
 -------
@@ -693,13 +705,14 @@ clock groups first and the port registers last (``flow/scan_stitch.tcl``), so
 that no scan step goes from the early port-register leaves into a gated
 subtree. The repair at global route uses an 18 ps margin, because extraction
 after detailed routing read hold at most 17 ps worse than the global-route
-estimate on 99% of the closest endpoints (``scripts/hold_gap.tcl``). Last, the
-detailed routing session extracts the routed block and adds delay cells at a
-6 ps margin at the slow and the fast corner (``flow/eco.tcl``). The router's
-second pass in that session wrote wiring with thousands of spacing and
-minimum-area errors that it did not report, so the ``eco`` stage
-(``flow/eco_reroute.tcl``) extracts the block again, mends any miss left, and
-routes every signal net again from its guides in a fresh session.
+estimate on 99% of the closest endpoints (``scripts/hold_gap.tcl``). Last,
+the ``eco`` stage (``flow/eco_reroute.tcl``) extracts the routed block, adds
+delay cells at a 6 ps margin at the slow and the fast corner, and routes
+every signal net again from its guides in a fresh session. In release 1.0.1
+the delay cells came in the detailed routing session, whose second routing
+pass wrote wiring with thousands of spacing and minimum-area errors that it
+did not report, so the ``eco`` stage threw that wiring away. The routing
+stage now ends after detailed routing.
 
 Power grid
 ==========

@@ -383,8 +383,10 @@ when its input is missing.
      - a model with the setup arc of ``act_valid`` lowered by 20 ps, and an
        abstract without the pin ``act_valid``
    * - ``scripts/clock_tree.tcl`` (``make clock-report``)
-     - insertion delay and skew by sink group, at each corner and mode
-     - the gated subtrees in RVT, against a register skew limit of 188 ps
+     - every clock buffer and gate drives a load; insertion delay and skew
+       by sink group, at each corner and mode
+     - a leaf buffer whose loads were moved to its input net; the gated
+       subtrees in RVT, against a register skew limit of 188 ps
 
 ``make ci`` runs the model's self-check, the table check, the four-state check,
 the Yosys proofs (``make proofs``), ``signoff run --only

@@ -51,8 +51,6 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(if $(filter LVT,$(firstword $(ASAP7_USE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl
 # The kit has no antenna rules.
 export SKIP_ANTENNA_REPAIR = 1
-# Hold ECO in the detailed routing session
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/eco.tcl
 
 # Final database and GDS
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl

@@ -1,9 +1,10 @@
 # Clock tree completion
 
-# Rehang stray registers, balance the port registers and join the memories to
-# the register tree
+# Rehang stray registers, balance the tree, trim the port registers and join
+# the memories to the register tree
 source $::env(FLOW_DIR)/clock_nets.tcl
 source $::env(FLOW_DIR)/stray_sinks.tcl
+source $::env(FLOW_DIR)/clock_balance.tcl
 source $::env(FLOW_DIR)/port_clocks.tcl
 source $::env(FLOW_DIR)/memory_clocks.tcl
 

@@ -1,11 +1,10 @@
 # Port register clocks after the tree
 
-# The port budgets count from the mean clock arrival of all registers, which
-# the gated trees set, and sign-off holds every port register within 5% of the
-# period of it. The builder leaves the ungated tree late on average, with its
-# edge rows latest, so this step takes delay buffers out of the ungated root,
-# delays the leaves whose port registers then come early, and moves the
-# groups that still come late up one level of the tree.
+# The port budgets count from the mean clock arrival of all registers, and
+# sign-off holds every port register within 5% of the period of it. The
+# balance step leaves all registers within its window of the latest, so this
+# step only trims the port-register leaves. It delays those that come early
+# and moves the groups that come late up one level of the tree.
 
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
@@ -47,66 +46,12 @@ proc offset_range {offsets} {
   return [list $low $high]
 }
 
-# Buffer on the path from the clock port to a net, nearest the port, that drives
-# one load and was added by the builder to delay the whole branch
-proc root_delay_buffer {net} {
-  set found NULL
-  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return NULL
-    }
-    if {[string match delaybuf* [$inst getName]] && [llength [$net getITerms]] == 2} {
-      set found $inst
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return $found
-}
-
 set registers [port_registers]
 puts "Port clocks: [dict size $registers] port registers"
 estimate_parasitics -placement
 set offsets [port_offsets $port_clock $registers]
 lassign [offset_range $offsets] low high
 puts [format "Port clocks: offsets from %.1f to %.1f ps" $low $high]
-
-# Take delay buffers out of the ungated root while that narrows the window
-set sample NULL
-foreach leaf [dict keys $offsets] {
-  if {[ungated_net $leaf]} {
-    set sample $leaf
-    break
-  }
-}
-while {$high > $port_limit} {
-  set buffer [root_delay_buffer $sample]
-  if {$buffer eq "NULL"} {
-    break
-  }
-  set input_net [[$buffer findITerm A] getNet]
-  set output_net [[$buffer findITerm Y] getNet]
-  set name [$buffer getName]
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set load $iterm
-    }
-  }
-  $load disconnect
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output_net
-  $load connect $input_net
-  estimate_parasitics -placement
-  set offsets [port_offsets $port_clock $registers]
-  lassign [offset_range $offsets] new_low new_high
-  puts [format "Port clocks: removed $name, offsets from %.1f to %.1f ps" $new_low $new_high]
-  set low $new_low
-  set high $new_high
-}
 
 # Delay each leaf whose port registers come early by one buffer, while its
 # latest port register stays below the given bound
@@ -184,24 +129,53 @@ for {set round 1} {$round <= 2 && $high > $port_limit} {incr round} {
       dict set groups [group_pin $leaf] 1
     }
   }
-  set moved 0
+  set moves {}
   foreach pin [dict keys $groups] {
     set upper [net_driver [$pin getNet]]
     if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} {
       continue
     }
     set parent [[[$upper getInst] findITerm A] getNet]
+    lappend moves [list $pin [$pin getNet]]
     $pin disconnect
     $pin connect $parent
-    incr moved
   }
-  if {!$moved} {
+  if {![llength $moves]} {
     break
   }
   estimate_parasitics -placement
-  set offsets [port_offsets $port_clock $registers]
-  lassign [offset_range $offsets] low high
-  puts [format "Port clocks: moved %d late groups up, offsets from %.1f to %.1f ps" $moved $low $high]
+  set moved_offsets [port_offsets $port_clock $registers]
+  lassign [offset_range $moved_offsets] moved_low moved_high
+
+  # Take the round back when it leaves the latest port register later
+  if {$moved_high >= $high} {
+    foreach move $moves {
+      lassign $move pin old_net
+      $pin disconnect
+      $pin connect $old_net
+    }
+    estimate_parasitics -placement
+    puts [format "Port clocks: moving %d late groups up would end at %.1f ps, taken back" [llength $moves] $moved_high]
+    break
+  }
+
+  # Take out each buffer left with no load once its group moved up
+  set old_names [lsort -unique [lmap move $moves {[lindex $move 1] getName}]]
+  foreach name $old_names {
+    set old_net [[ord::get_db_block] findNet $name]
+    if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+      set buffer [[net_driver $old_net] getInst]
+      puts "Port clocks: [$buffer getName] drives nothing once its group moves up, and is removed"
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm Y] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $old_net
+    }
+  }
+  set offsets $moved_offsets
+  set low $moved_low
+  set high $moved_high
+  puts [format "Port clocks: moved %d late groups up, offsets from %.1f to %.1f ps" [llength $moves] $low $high]
 }
 
 # Centre the window with a smaller delay on the leaves that are still early.

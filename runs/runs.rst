@@ -44,3 +44,7 @@ Records:
 * ``release_1_0_1.rst`` is the rebuild of the release 1.0 layout from an empty
   ``build/``, the calibrated timing models with the ``shift`` models, the
   stage times, the layout pictures and the sign-off run of release 1.0.1.
+* ``clock_tree_1_1.rst`` reads the causes of the ``core_clk`` skew and judges
+  the changed tree at the clock-tree stage, at global route and after
+  detailed routing from the release 1.0.1 placement, with the dangling buffer
+  traced and checked.

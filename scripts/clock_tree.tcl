@@ -52,6 +52,66 @@ if {$block eq "NULL" || ![llength [$block getInsts]]} {
   fail "$db holds no placed block"
 }
 
+# Check that every buffer and gate below the clock ports drives a load. The
+# tree builder's dummy loads (clkload*) are left with no output net on purpose.
+set clock_cells 0
+set dummies 0
+set unloaded {}
+set frontier {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL" && [[$bterm getNet] getSigType] eq "CLOCK"} {
+    lappend frontier [$bterm getNet]
+  }
+}
+if {![llength $frontier]} {
+  fail "no input port drives a clock net in $db"
+}
+set seen {}
+while {[llength $frontier]} {
+  set frontier [lassign $frontier net]
+  if {[dict exists $seen [$net getId]]} {
+    continue
+  }
+  dict set seen [$net getId] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
+      continue
+    }
+    set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+    if {$output eq "NULL"} {
+      fail "no output pin found on clock cell [$inst getName] ($master)"
+    }
+    set out_net [$output getNet]
+    if {$out_net eq "NULL" && [string match clkload* [$inst getName]]} {
+      incr dummies
+      continue
+    }
+    incr clock_cells
+    set loads 0
+    if {$out_net ne "NULL"} {
+      foreach load [$out_net getITerms] {
+        if {[$load isInputSignal]} {
+          incr loads
+        }
+      }
+      incr loads [llength [$out_net getBTerms]]
+      lappend frontier $out_net
+    }
+    if {!$loads} {
+      lappend unloaded "[$inst getName] ($master)"
+    }
+  }
+}
+if {[llength $unloaded]} {
+  fail "[llength $unloaded] of the clock buffers and gates drive no load, such as [lindex $unloaded 0]"
+}
+puts "clock_tree: all $clock_cells clock buffers and gates drive a load ($dummies dummy loads of the tree builder)"
+
 # Read the corner's Liberty for the flavours in use, and the memories
 set lib_dir $flow_home/platforms/asap7/lib/NLDM
 set flavours {}
@@ -123,13 +183,13 @@ if {[llength $sinks] != $expected} {
   fail "[llength $sinks] clock pins found for $expected registers and memories"
 }
 
-# Group a sink by what lies between it and the clock port. The port
-# registers' leaves are the ones that flow/port_clocks.tcl delayed, and their
-# buffers are named *_port_delay_*.
+# Group a sink by what lies between it and the clock port. The port registers
+# are those that flow/port_registers.tcl finds, outside any clock gate.
+source $project/flow/port_registers.tcl
+set port_set [port_registers]
 proc sink_group {iterm} {
-  global clock_nets
+  global clock_nets port_set
   set gated 0
-  set port 0
   set net [$iterm getNet]
   while {$net ne "NULL" && ![llength [$net getBTerms]]} {
     dict set clock_nets [$net getName] $net
@@ -143,9 +203,6 @@ proc sink_group {iterm} {
       set gated 1
       set net [[$inst findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      if {[string match *_port_delay_* [$inst getName]]} {
-        set port 1
-      }
       set net [[$inst findITerm A] getNet]
     } else {
       return ""
@@ -158,7 +215,10 @@ proc sink_group {iterm} {
   if {[[[$iterm getInst] getMaster] isBlock]} {
     return memory
   }
-  return [expr {$gated ? "gated" : ($port ? "port" : "ungated")}]
+  if {$gated} {
+    return gated
+  }
+  return [expr {[dict exists $port_set [[$iterm getInst] getName]] ? "port" : "ungated"}]
 }
 
 set clock_nets {}

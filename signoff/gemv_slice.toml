@@ -224,6 +224,14 @@ patch = "scripts/faults/xcheck_unreset_count.patch"
 command = "make --no-print-directory xcheck"
 says = "xcheck: FAIL"
 
+# Clock tree report: a clock buffer left driving nothing, as a group moved up
+# the tree once left one
+[[fault]]
+name = "unloaded_clock_buffer"
+build = "FAULT_DB=build/flow/results/asap7/gemv_slice/$layout/6_final.odb openroad -exit -no_init -threads 4 scripts/faults/unloaded_clock_buffer.tcl"
+command = "make --no-print-directory clock-report CLOCK_DB=build/flow/results/asap7/gemv_slice/$layout/6_final.odb CLOCK_CORNERS=SS CLOCK_MODES=func THREADS=4"
+says = "drive no load"
+
 # Clock tree report: the gated subtrees in RVT, about 60 ps later at SS,
 # against a register skew limit of 188 ps (176 ps without the fault, 198 with it)
 [[fault]]

@@ -15,8 +15,8 @@ passes through the block in two core cycles. The core clock is 941 ps
 The layout passes sign-off: `signoff run signoff/gemv_slice.toml --release`
 ends in **SIGNOFF PASS** (30 checks passed, the lock included, none open,
 all 11 faults caught) on the layout of
-release 1.0.1, which `make signoff` builds from a clean checkout at the frozen
-outline. The pending list is empty. The `core_clk` tree and the worst setup
+release 1.0.1, which `make signoff` builds from a clean checkout of its
+commit at the frozen outline (section Releases). The pending list is empty. The `core_clk` tree and the worst setup
 path are drawn in `runs/clock_tree.png` and `runs/worst_setup_path.png`.
 
 ## Targets and results
@@ -38,7 +38,7 @@ figures in `runs/signoff.csv`), and every figure below came out the same.
 | Pass-through latency exactly two core cycles | checked every cycle in every bench run |
 | Rotation at most 12 cycles from the second beat to the last write | 9, 10 with a sign write (RTL assertion) |
 | Decode rate at least 99.5% | 100.00 (`+test=workload`) |
-| Outline width 1.5 x height, 47% starting utilization | 249.48 x 166.32 um (41,494 um2, the freeze outline), 47.06% at the freeze, 51.3% routed |
+| Outline width 1.5 x height, 47% starting utilization | 249.48 x 166.32 um (41,493.5 um2, the freeze outline), 47.06% at the freeze, 51.3% routed |
 | Signal routing M1 to M7, grid on M8 and M9 | M2 to M7, 0 router and 0 DRC markers; `lvs` passes (wiring traced to the cell pins, since the kit has no LVS deck) |
 | SLVT at most 35% of cells | 0% of 88,730 |
 | Static IR drop at most 3% per rail, shared with the top level | 2.22% (15.6 mV) in the block |
@@ -73,7 +73,7 @@ release takes them:
   of the tree stage traced such buffers to the port step's move of late
   groups up the tree (`flow/port_clocks.tcl`): a gate's clock pin that was
   the only load of the buffer in front of it leaves that buffer on an empty
-  net.
+  net. The head of `main` fixes the step and checks for such buffers.
 * The routing stage ends with a hold ECO and a second detailed route in the
   same session, whose wiring the ECO stage throws away: the router's
   incremental pass wrote a database with thousands of spacing and
@@ -113,6 +113,20 @@ each corner, and `ports_CORNER.txt`, the models against the block. Each text
 view names in its header the generator, the database and the commit, and
 `make check-views` times the models again and reads every view back.
 `doc/integration.rst` is the guide for the top level.
+
+### After release 1.0.1
+
+The head of `main` holds changes for the next release that move the layout,
+judged at the clock-tree stage, at global route and after detailed routing,
+but not yet built in full or signed off (record *Clock tree for release
+1.1*): each clock gate placed at the centre of its registers, a balance step
+that replaces the tree builder's delay buffers (register skew at SS 176.5 to
+90.6 ps after detailed routing, hold cells 9,036 to 8,125 by global route),
+the port step's fix for buffers left without load, a clock-report check on
+such buffers with its fault, and a routing stage that ends after detailed
+routing. `make signoff` at the head therefore builds a new layout, and
+`make clock-report` fails on the 1.0.1 layout, which carries
+`delaybuf_4_core_clk`. Rebuild release 1.0.1 from its commit.
 
 ### Build time
 
@@ -168,8 +182,8 @@ database.
 | Command | Result |
 |---|---|
 | `make place` | synthesis, floorplan, grid and placement in `build/flow/` |
-| `make final` | clock tree, routing with the hold ECO in the routing session, and the final database and GDS |
-| `make eco` | the ECO stage: extraction, any hold repair left, and every signal net routed again in a fresh session (variant `cpc4_eco`, the layout that sign-off reads) |
+| `make final` | clock tree, global and detailed routing, and the final database and GDS |
+| `make eco` | the ECO stage: extraction, hold repair at 6 ps, and every signal net routed again in a fresh session (variant `cpc4_eco`, the layout that sign-off reads) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF in `func` and `shift`, each calibrated to the block, SPEF, netlist and top-level SDC in `build/handoff/cpc4/`, then `make model-ports` |
 | `make model-ports` | times every model under its budget SDC and compares it with the block port by port (`ports_CORNER.txt`), failing outside 0 to 15 ps below the block |
 | `make signoff` | everything above, then `signoff run` with every check, the four-state check, the scan shift simulation, the Vt count, the floorplan check, the clock-tree report and the view check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
