@@ -386,7 +386,7 @@ when its input is missing.
      - every clock buffer and gate drives a load; insertion delay and skew
        by sink group, at each corner and mode
      - a leaf buffer whose loads were moved to its input net; the gated
-       subtrees in RVT, against a register skew limit of 188 ps
+       subtrees in RVT, against a register skew limit of 120 ps
 
 ``make ci`` runs the model's self-check, the table check, the four-state check,
 the Yosys proofs (``make proofs``), ``signoff run --only

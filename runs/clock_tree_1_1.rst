@@ -170,7 +170,9 @@ Not done
 * No threshold swap: leakage is 0.90 mW of the 65.2 mW at TT on the 1.0.1
   layout (1.4%, and 3.1% of the standard cells' 29.0 mW), record Release
   1.0.1.
-* The slow-gated-clocks fault's skew limit (188 ps) belongs to the 1.0 tree
-  and must be set again from the next release's routed skew.
+* The slow-gated-clocks fault's skew limit was 188 ps, set for the 1.0
+  tree. On the routed trial the fault (``scripts/faults/slow_gated_clocks.tcl``
+  on a copy of its ``5_2_route.odb``, then ``make clock-report`` at SS, func)
+  reads 149.7 ps against 90.6 ps without it, so the limit is now 120 ps.
 * The gating checks of the moved clock gates were not looked at apart; the
   tree stage's setup repair passed.

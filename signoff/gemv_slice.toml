@@ -233,9 +233,10 @@ command = "make --no-print-directory clock-report CLOCK_DB=build/flow/results/as
 says = "drive no load"
 
 # Clock tree report: the gated subtrees in RVT, about 60 ps later at SS,
-# against a register skew limit of 188 ps (176 ps without the fault, 198 with it)
+# against a register skew limit of 120 ps (on the routed trial of the balanced
+# tree, before its ECO stage: 90.6 ps without the fault, 149.7 ps with it)
 [[fault]]
 name = "slow_gated_clocks"
 build = "FAULT_DB=build/flow/results/asap7/gemv_slice/$layout/6_final.odb openroad -exit -no_init -threads 4 scripts/faults/slow_gated_clocks.tcl"
-command = "make --no-print-directory clock-report CLOCK_DB=build/flow/results/asap7/gemv_slice/$layout/6_final.odb CLOCK_CORNERS=SS CLOCK_MODES=func CLOCK_MAX_SKEW_PS=188 THREADS=4"
+command = "make --no-print-directory clock-report CLOCK_DB=build/flow/results/asap7/gemv_slice/$layout/6_final.odb CLOCK_CORNERS=SS CLOCK_MODES=func CLOCK_MAX_SKEW_PS=120 THREADS=4"
 says = "FAIL: core_clk register skew"
