@@ -1,10 +1,11 @@
 # Hold ECO and routing again on the routed database
 
 # Reads the final database of the base variant (copied as 6_eco_in.odb),
-# extracts it with the kit's rules into each corner, mends any hold miss left
-# with delay cells that alone move, and routes every signal net again from its
-# guides in a fresh session. The second detailed routing pass of the routing
-# stage (flow/eco.tcl) reported no violation, but the database that it wrote
+# extracts it with the kit's rules into each corner, sizes up the few cells on
+# the worst setup paths and mends any hold miss left with delay cells, which
+# alone move, and routes every signal net again from its
+# guides in a fresh session. A second detailed routing pass in the routing
+# stage's own session once reported no violation, but the database that it wrote
 # held thousands of spacing, minimum-area and via enclosure errors that
 # sign-off's routing and drc checks found, so its wiring is not kept. Writes
 # 6_1_fill.odb and 6_1_fill.sdc of this variant, from which the stock final
@@ -64,6 +65,11 @@ foreach inst [$block getInsts] {
 
 source $::env(FLOW_DIR)/fastroute.tcl
 global_route -start_incremental
+
+# Mend setup to 30 ps before hold. On the balanced tree, five rotation-unit
+# endpoints came out of detailed routing between +22 and +25 ps at SS, and
+# sizing ten cells on their paths gave +27.9 ps on the same extraction.
+repair_timing -setup -setup_margin 30 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $margin -verbose
 detailed_placement
 foreach inst $locked {
