@@ -49,10 +49,11 @@ report_hold before
 # Free the hold delay cells, as at the clock tree stage
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 
-# Hold every placed cell in place, so that legalisation moves only new cells
+# Hold every placed cell in place, so that legalisation moves only new and
+# resized cells
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
 set locked {}
@@ -71,17 +72,28 @@ global_route -start_incremental
 # sizing ten cells on their paths gave +27.9 ps on the same extraction.
 repair_timing -setup -setup_margin 30 -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $margin -verbose
+
+# Free the resized cells, which may now overlap their neighbours
+set resized 0
+foreach inst $locked {
+  if {[dict get $before [$inst getName]] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+puts "ECO: $resized cells resized"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
 
-# Route again every net that a new cell touches
+# Route again every net that a new or resized cell touches
 set added 0
 set touched [dict create]
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
     continue
   }
   incr added
@@ -98,7 +110,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: $added cells added, [dict size $touched] nets to route again"
+puts "ECO: $added cells added or resized, [dict size $touched] nets to route again"
 global_route -end_incremental
 
 # Route every net again along its guides. In a fresh session the detailed
