@@ -8,10 +8,10 @@ on its four edges, join your grid to its M9 straps and time it from the views
 that ``make handoff`` writes. What each port does is given in the
 Markaryd-GEMV interface specification.
 
-The figures in this guide come from the release 1.0.1 run: the layout of
-release 1.0 rebuilt from an empty ``build/`` in a clean checkout, its views
-written by ``make handoff`` and judged by ``signoff run --release`` (runs
-folder, records Closure at the freeze outline and Release 1.0.1). The die is
+The figures in this guide come from the release 1.1 run: one ``make
+signoff`` from an empty ``build/`` in a clean checkout, whose views ``make
+handoff`` wrote, judged by ``signoff run --release`` (runs folder, record
+Release 1.1). The die is
 249.48 um wide and 166.32 um tall (41,493 um2).
 
 Views
@@ -119,9 +119,9 @@ exactly these tracks, or from above through V9.
 
 The specification allows a static drop of 3% on each rail from your bumps to
 the block's cells, shared by the block and the top. With its M9 straps held at
-the supply, the block's own worst drop is 15.6 mV on VDD, 2.22% of the 0.70 V
+the supply, the block's own worst drop is 15.4 mV on VDD, 2.20% of the 0.70 V
 typical supply. Your grid must therefore keep the drop at the block's M9
-straps within 0.78% (5.4 mV) on each rail. The block draws 65.2 mW at TT with
+straps within 0.80% (5.6 mV) on each rail. The block draws 61.2 mW at TT with
 the activity of the sustained workload run, of which 18 mW are the memories.
 
 Halos and blockages
@@ -151,17 +151,17 @@ is the spread from the earliest register to the latest. Memory clock pins and
 clock gates are left out. ``make handoff`` prints the figures, and the files
 ``clocks_CORNER.txt`` hold them.
 
-.. table:: Clock insertion delay (ps), release 1.0.1 run
+.. table:: Clock insertion delay (ps), release 1.1 run
 
    ==============  ======  =====  ========  ======  =====
    Clock           Corner  Mean   Earliest  Latest  Skew
    ==============  ======  =====  ========  ======  =====
-   ``core_clk``    SS      334.7  231.2     405.1   173.9
-   ``core_clk``    TT      257.8  182.1     304.0   121.9
-   ``core_clk``    FF      214.0  150.4     246.6    96.2
-   ``fabric_clk``  SS       58.6   57.0      60.5     3.6
-   ``fabric_clk``  TT       44.5   42.9      46.4     3.5
-   ``fabric_clk``  FF       36.4   34.8      38.4     3.6
+   ``core_clk``    SS      286.6  246.2     332.7    86.5
+   ``core_clk``    TT      220.1  187.9     256.0    68.1
+   ``core_clk``    FF      182.2  154.1     214.7    60.6
+   ``fabric_clk``  SS       58.8   57.5      60.2     2.7
+   ``fabric_clk``  TT       44.6   43.5      45.9     2.4
+   ``fabric_clk``  FF       36.5   35.4      37.8     2.4
    ==============  ======  =====  ========  ======  =====
 
 .. image:: ../runs/clock_tree.png
@@ -172,12 +172,12 @@ sink, with its 40 clock gates marked. The root enters at the centre of the
 south edge.
 
 Sign-off times the block with a ``BUFx4_ASAP7_75t_L`` driving each clock pin,
-which puts the same registers about 24 ps later (358 ps mean at SS). The
+which puts the same registers about 25 ps later (311.6 ps mean at SS). The
 registers behind the ports are balanced to within 5% of the period of the
 mean (47 ps for ``core_clk``). Clock your own registers on the block's links
 at about the block's mean insertion delay after the block's clock pin. The
 port budgets then hold as stated below, and the long hold arcs of the model
-(up to 286 ps at SS) are met by the clock arrival itself.
+(up to 242 ps at SS) are met by the clock arrival itself.
 
 Port budgets
 ============
@@ -209,8 +209,8 @@ clock edge at the block's clock pin, which is what you see of the block. The
 insertion delay of the register that the block's own constraints count from
 is added to each input delay and taken from each output delay, late for
 ``-max`` and early for ``-min``. At SS, for instance, ``act_valid`` must arrive
-within 734.9 ps of the ``core_clk`` edge at the block's pin (376 ps and a late
-arrival of 358.9 ps) and must not change before 310.4 ps. The derates,
+within 686.2 ps of the ``core_clk`` edge at the block's pin (376 ps and a late
+arrival of 310.2 ps) and must not change before 263.1 ps. The derates,
 the memories' included, and the driving cell are left out of these files,
 since the models have the derates folded into their arcs and your cells drive
 the pins.
@@ -267,124 +267,124 @@ driving cell (``scripts/model_ports.py``, which writes ``ports_CORNER.txt``).
 model's setup and hold slack lies between the block's and 15 ps below it.
 The tables give the block's worst port of each budget line, with the slack
 that the model and the block read there. They are written by
-``scripts/port_tables.py`` from the ports files of the release 1.0.1 views.
+``scripts/port_tables.py`` from the ports files of the release 1.1 views.
 Sign-off's own figures include the driving cell and are lower on the inputs.
 
-Before the calibration, at SS in ``func``, the raw models read up to 32.8 ps
-more setup slack than the block on the data ports (``act_valid``), up to
-68.2 ps more hold slack on the outputs (``act_ready``) and up to 26.9 ps more
-on the inputs (``scan_in[3]``). At TT the largest excess was 24.8, 48.1 and
-20.8 ps, and at FF 20.4, 37.1 and 17.3 ps. ``core_rst_n``, bounded by a
-``set_max_delay`` that ignores the clock latency, read 311.5 ps too much, and
-``fabric_rst_n`` 56.9 ps. On the AHB outputs the raw models read up to
-12.9 ps less setup slack than the block. Each arc's shift is the difference at
+Before the calibration, at SS in ``func``, the raw models read up to 31.5 ps
+more setup slack than the block on the data ports (``ahb_haddr[4]``), up to
+63.9 ps more hold slack on the outputs (``act_ready``) and up to 24.6 ps more
+on the inputs (``scan_in[3]``). At TT the largest excess was 22.4, 45.1 and
+19.0 ps, and at FF 21.2, 34.6 and 15.8 ps. ``core_rst_n``, bounded by a
+``set_max_delay`` that ignores the clock latency, read 259.0 ps too much, and
+``fabric_rst_n`` 57.4 ps. On the AHB outputs the raw models read up to
+12.8 ps less setup slack than the block. Each arc's shift is the difference at
 its port, so all of these now read the block's slack less 1 ps. A timer that
 keeps only one of two clock-to-output arcs without a ``when`` condition loses
-the early arc, and with it up to 69 ps of output hold at SS.
+the early arc, and with it up to 65 ps of output hold at SS.
 
-.. table:: Slack at SS, model and block, release 1.0.1 (ps)
-
-   =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
-   Mode   Interface            Budget  Setup port          Model   Block   Hold port           Model  Block
-   =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
-   func   activation in        376     ``act_valid``       111.3   112.3   ``act_data[511]``   16.6   17.6
-   func   activation out       376     ``act_ready``       187.1   188.1   ``act_ready``       292.1  293.1
-   func   pass-through in      470     ``pt_in[433]``      168.4   169.4   ``pt_in[366]``      52.4   53.4
-   func   pass-through out     470     ``pt_out[427]``     271.0   272.0   ``pt_out[366]``     51.9   52.9
-   func   code in              470     ``code_data[65]``   160.1   161.1   ``code_data[127]``  45.0   46.0
-   func   code out             470     ``code_credit``     254.3   255.3   ``code_credit``     154.8  155.8
-   func   result in            376     ``res_ready``       99.9    100.9   ``res_ready``       60.6   61.6
-   func   result out           376     ``res_data[12]``    345.6   346.6   ``res_data[23]``    85.2   86.2
-   func   AHB in               900     ``ahb_haddr[4]``    399.0   400.0   ``ahb_hwdata[19]``  28.3   29.3
-   func   AHB out              900     ``ahb_hrdata[11]``  856.6   857.6   ``ahb_hrdata[10]``  95.5   96.5
-   func   scan in              470     ``scan_in[3]``      153.1   154.1   ``scan_in[6]``      40.2   41.2
-   func   scan out             470     ``scan_out[12]``    251.1   252.1   ``scan_out[7]``     62.2   63.2
-   func   scan in (chain 15)   900     ``scan_in[15]``     905.1   906.1   ``scan_in[15]``     62.3   63.3
-   func   scan out (chain 15)  900     ``scan_out[15]``    879.7   880.7   ``scan_out[15]``    130.9  131.9
-   shift  activation in        376     ``act_valid``       9185.2  9186.2  ``act_data[511]``   4.6    5.6
-   shift  activation out       376     ``act_ready``       9231.1  9232.1  ``act_ready``       304.1  305.1
-   shift  pass-through in      470     ``pt_in[433]``      9242.4  9243.4  ``pt_in[366]``      40.4   41.4
-   shift  pass-through out     470     ``pt_out[427]``     9315.0  9316.0  ``pt_out[366]``     63.9   64.9
-   shift  code in              470     ``code_data[65]``   9234.0  9235.0  ``code_data[127]``  33.0   34.0
-   shift  code out             470     ``code_credit``     9298.4  9299.4  ``code_credit``     166.8  167.8
-   shift  result in            376     ``res_ready``       9173.9  9174.9  ``res_ready``       48.6   49.6
-   shift  result out           376     ``res_data[12]``    9389.6  9390.6  ``res_data[23]``    97.2   98.2
-   shift  AHB in               900     ``ahb_haddr[4]``    8399.0  8400.0  ``ahb_hwdata[19]``  28.3   29.3
-   shift  AHB out              900     ``ahb_hrdata[11]``  8856.6  8857.6  ``ahb_hrdata[10]``  95.5   96.5
-   shift  scan in              3000    ``scan_in[3]``      6697.0  6698.0  ``scan_in[6]``      28.2   29.2
-   shift  scan out             3000    ``scan_out[12]``    6765.2  6766.2  ``scan_out[7]``     74.2   75.2
-   shift  scan in (chain 15)   3000    ``scan_in[15]``     6805.1  6806.1  ``scan_in[15]``     62.3   63.3
-   shift  scan out (chain 15)  3000    ``scan_out[15]``    6779.7  6780.7  ``scan_out[15]``    130.9  131.9
-   =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
-
-.. table:: Slack at TT, model and block, release 1.0.1 (ps)
+.. table:: Slack at SS, model and block, release 1.1 (ps)
 
    =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
    Mode   Interface            Budget  Setup port          Model   Block   Hold port           Model  Block
    =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
-   func   activation in        376     ``act_valid``       219.4   220.4   ``act_data[511]``   13.8   14.8
-   func   activation out       376     ``act_ready``       302.6   303.6   ``act_ready``       193.9  194.9
-   func   pass-through in      470     ``pt_in[433]``      256.1   257.1   ``pt_in[366]``      33.1   34.1
-   func   pass-through out     470     ``pt_out[427]``     318.7   319.7   ``pt_out[101]``     35.4   36.4
-   func   code in              470     ``code_data[65]``   249.2   250.2   ``code_data[127]``  30.3   31.3
-   func   code out             470     ``code_credit``     317.8   318.8   ``code_credit``     100.5  101.5
-   func   result in            376     ``res_ready``       213.8   214.8   ``res_ready``       39.0   40.0
-   func   result out           376     ``res_data[12]``    401.5   402.5   ``res_data[23]``    61.2   62.2
-   func   AHB in               900     ``ahb_haddr[4]``    590.0   591.0   ``ahb_hwdata[19]``  15.7   16.7
-   func   AHB out              900     ``ahb_hrdata[11]``  912.1   913.1   ``ahb_hrdata[10]``  64.3   65.3
-   func   scan in              470     ``scan_in[3]``      243.3   244.3   ``scan_in[6]``      26.7   27.7
-   func   scan out             470     ``scan_out[12]``    298.0   299.0   ``scan_out[7]``     43.6   44.6
-   func   scan in (chain 15)   900     ``scan_in[15]``     945.6   946.6   ``scan_in[15]``     41.4   42.4
-   func   scan out (chain 15)  900     ``scan_out[15]``    929.8   930.8   ``scan_out[15]``    88.1   89.1
-   shift  activation in        376     ``act_valid``       9288.5  9289.5  ``act_data[511]``   4.8    5.8
-   shift  activation out       376     ``act_ready``       9351.6  9352.6  ``act_ready``       202.8  203.8
-   shift  pass-through in      470     ``pt_in[433]``      9325.2  9326.2  ``pt_in[366]``      24.1   25.1
-   shift  pass-through out     470     ``pt_out[427]``     9367.7  9368.7  ``pt_out[101]``     44.3   45.3
-   shift  code in              470     ``code_data[65]``   9318.2  9319.2  ``code_data[127]``  21.4   22.4
-   shift  code out             470     ``code_credit``     9366.8  9367.8  ``code_credit``     109.4  110.4
-   shift  result in            376     ``res_ready``       9282.8  9283.8  ``res_ready``       30.1   31.1
-   shift  result out           376     ``res_data[12]``    9450.5  9451.5  ``res_data[23]``    70.1   71.1
-   shift  AHB in               900     ``ahb_haddr[4]``    8590.0  8591.0  ``ahb_hwdata[19]``  15.7   16.7
-   shift  AHB out              900     ``ahb_hrdata[11]``  8912.1  8913.1  ``ahb_hrdata[10]``  64.3   65.3
-   shift  scan in              3000    ``scan_in[3]``      6782.3  6783.3  ``scan_in[6]``      17.8   18.8
-   shift  scan out             3000    ``scan_out[12]``    6817.0  6818.0  ``scan_out[7]``     52.6   53.6
-   shift  scan in (chain 15)   3000    ``scan_in[15]``     6845.6  6846.6  ``scan_in[15]``     41.4   42.4
-   shift  scan out (chain 15)  3000    ``scan_out[15]``    6829.8  6830.8  ``scan_out[15]``    88.1   89.1
+   func   activation in        376     ``act_valid``       143.1   144.1   ``act_data[511]``   25.8   26.8
+   func   activation out       376     ``act_ready``       217.7   218.7   ``act_ready``       273.1  274.1
+   func   pass-through in      470     ``pt_in[131]``      188.2   189.2   ``pt_in[425]``      60.3   61.3
+   func   pass-through out     470     ``pt_out[427]``     234.5   235.5   ``pt_out[184]``     63.3   64.3
+   func   code in              470     ``code_data[63]``   174.6   175.6   ``code_data[39]``   42.3   43.3
+   func   code out             470     ``code_credit``     243.1   244.1   ``code_credit``     168.2  169.2
+   func   result in            376     ``res_ready``       51.1    52.1    ``res_ready``       43.1   44.1
+   func   result out           376     ``res_data[12]``    330.4   331.4   ``res_data[23]``    89.4   90.4
+   func   AHB in               900     ``ahb_haddr[4]``    395.6   396.6   ``ahb_hwdata[19]``  29.9   30.9
+   func   AHB out              900     ``ahb_hrdata[27]``  855.8   856.8   ``ahb_hrdata[10]``  95.0   96.0
+   func   scan in              470     ``scan_in[3]``      168.8   169.8   ``scan_in[8]``      12.7   13.7
+   func   scan out             470     ``scan_out[12]``    213.3   214.3   ``scan_out[7]``     69.8   70.8
+   func   scan in (chain 15)   900     ``scan_in[15]``     902.6   903.6   ``scan_in[15]``     64.9   65.9
+   func   scan out (chain 15)  900     ``scan_out[15]``    876.2   877.2   ``scan_out[15]``    133.6  134.6
+   shift  activation in        376     ``act_valid``       9206.8  9207.8  ``act_data[511]``   27.7   28.7
+   shift  activation out       376     ``act_ready``       9272.0  9273.0  ``act_ready``       271.2  272.2
+   shift  pass-through in      470     ``pt_in[131]``      9251.8  9252.8  ``pt_in[425]``      62.2   63.2
+   shift  pass-through out     470     ``pt_out[427]``     9288.8  9289.8  ``pt_out[184]``     61.4   62.4
+   shift  code in              470     ``code_data[63]``   9238.3  9239.3  ``code_data[39]``   44.2   45.2
+   shift  code out             470     ``code_credit``     9297.4  9298.4  ``code_credit``     166.3  167.3
+   shift  result in            376     ``res_ready``       9114.8  9115.8  ``res_ready``       45.0   46.0
+   shift  result out           376     ``res_data[12]``    9384.8  9385.8  ``res_data[23]``    87.5   88.5
+   shift  AHB in               900     ``ahb_haddr[4]``    8395.6  8396.6  ``ahb_hwdata[19]``  29.9   30.9
+   shift  AHB out              900     ``ahb_hrdata[27]``  8855.8  8856.8  ``ahb_hrdata[10]``  95.0   96.0
+   shift  scan in              3000    ``scan_in[3]``      6702.4  6703.4  ``scan_in[8]``      14.7   15.7
+   shift  scan out             3000    ``scan_out[12]``    6737.7  6738.7  ``scan_out[7]``     67.9   68.9
+   shift  scan in (chain 15)   3000    ``scan_in[15]``     6802.6  6803.6  ``scan_in[15]``     64.9   65.9
+   shift  scan out (chain 15)  3000    ``scan_out[15]``    6776.2  6777.2  ``scan_out[15]``    133.6  134.6
    =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
 
-.. table:: Slack at FF, model and block, release 1.0.1 (ps)
+.. table:: Slack at TT, model and block, release 1.1 (ps)
 
    =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
    Mode   Interface            Budget  Setup port          Model   Block   Hold port           Model  Block
    =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
-   func   activation in        376     ``act_valid``       280.0   281.0   ``act_data[511]``   8.6    9.6
-   func   activation out       376     ``act_ready``       368.3   369.3   ``act_ready``       135.7  136.7
-   func   pass-through in      470     ``pt_in[433]``      303.2   304.2   ``pt_in[366]``      18.3   19.3
-   func   pass-through out     470     ``pt_out[427]``     345.2   346.2   ``pt_out[101]``     22.7   23.7
-   func   code in              470     ``code_data[101]``  293.8   294.8   ``code_data[127]``  16.3   17.3
-   func   code out             470     ``code_credit``     355.2   356.2   ``code_credit``     69.3   70.3
-   func   result in            376     ``res_ready``       273.2   274.2   ``res_ready``       22.2   23.2
-   func   result out           376     ``res_data[12]``    435.8   436.8   ``res_data[23]``    48.6   49.6
-   func   AHB in               900     ``ahb_haddr[4]``    695.0   696.0   ``ahb_hwdata[19]``  7.6    8.6
-   func   AHB out              900     ``ahb_hrdata[11]``  944.8   945.8   ``ahb_hrdata[10]``  45.9   46.9
-   func   scan in              470     ``scan_in[4]``      292.3   293.3   ``scan_in[6]``      15.4   16.4
-   func   scan out             470     ``scan_out[12]``    324.2   325.2   ``scan_out[7]``     33.9   34.9
-   func   scan in (chain 15)   900     ``scan_in[15]``     967.6   968.6   ``scan_in[15]``     28.5   29.5
-   func   scan out (chain 15)  900     ``scan_out[15]``    958.6   959.6   ``scan_out[15]``    62.2   63.2
-   shift  activation in        376     ``act_valid``       9347.2  9348.2  ``act_data[511]``   2.6    3.6
-   shift  activation out       376     ``act_ready``       9419.1  9420.1  ``act_ready``       141.7  142.7
-   shift  pass-through in      470     ``pt_in[433]``      9370.4  9371.4  ``pt_in[366]``      12.3   13.3
-   shift  pass-through out     470     ``pt_out[427]``     9396.0  9397.0  ``pt_out[101]``     28.6   29.6
-   shift  code in              470     ``code_data[101]``  9361.0  9362.0  ``code_data[127]``  10.3   11.3
-   shift  code out             470     ``code_credit``     9405.9  9406.9  ``code_credit``     75.3   76.3
-   shift  result in            376     ``res_ready``       9340.5  9341.5  ``res_ready``       16.2   17.2
-   shift  result out           376     ``res_data[12]``    9486.6  9487.6  ``res_data[23]``    54.6   55.6
-   shift  AHB in               900     ``ahb_haddr[4]``    8695.0  8696.0  ``ahb_hwdata[19]``  7.6    8.6
-   shift  AHB out              900     ``ahb_hrdata[11]``  8944.8  8945.8  ``ahb_hrdata[10]``  45.9   46.9
-   shift  scan in              3000    ``scan_in[4]``      6829.6  6830.6  ``scan_in[6]``      9.4    10.4
-   shift  scan out             3000    ``scan_out[12]``    6845.0  6846.0  ``scan_out[7]``     39.9   40.9
-   shift  scan in (chain 15)   3000    ``scan_in[15]``     6867.6  6868.6  ``scan_in[15]``     28.5   29.5
-   shift  scan out (chain 15)  3000    ``scan_out[15]``    6858.6  6859.6  ``scan_out[15]``    62.2   63.2
+   func   activation in        376     ``act_valid``       248.9   249.9   ``act_data[300]``   19.8   20.8
+   func   activation out       376     ``act_ready``       318.3   319.3   ``act_ready``       184.1  185.1
+   func   pass-through in      470     ``pt_in[195]``      267.5   268.5   ``pt_in[376]``      37.0   38.0
+   func   pass-through out     470     ``pt_out[427]``     295.8   296.8   ``pt_out[184]``     40.2   41.2
+   func   code in              470     ``code_data[63]``   260.1   261.1   ``code_data[39]``   24.4   25.4
+   func   code out             470     ``code_credit``     308.7   309.7   ``code_credit``     113.4  114.4
+   func   result in            376     ``res_ready``       183.5   184.5   ``res_ready``       22.0   23.0
+   func   result out           376     ``res_data[12]``    389.0   390.0   ``res_data[23]``    64.3   65.3
+   func   AHB in               900     ``ahb_haddr[4]``    587.5   588.5   ``ahb_hwdata[19]``  17.3   18.3
+   func   AHB out              900     ``ahb_hrdata[11]``  912.2   913.2   ``ahb_hrdata[10]``  63.6   64.6
+   func   scan in              470     ``scan_in[3]``      254.2   255.2   ``scan_in[8]``      12.4   13.4
+   func   scan out             470     ``scan_out[12]``    274.0   275.0   ``scan_out[7]``     50.1   51.1
+   func   scan in (chain 15)   900     ``scan_in[15]``     943.9   944.9   ``scan_in[15]``     42.9   43.9
+   func   scan out (chain 15)  900     ``scan_out[15]``    927.4   928.4   ``scan_out[15]``    90.2   91.2
+   shift  activation in        376     ``act_valid``       9310.0  9311.0  ``act_data[300]``   22.4   23.4
+   shift  activation out       376     ``act_ready``       9375.2  9376.2  ``act_ready``       181.5  182.5
+   shift  pass-through in      470     ``pt_in[195]``      9328.6  9329.6  ``pt_in[376]``      39.7   40.7
+   shift  pass-through out     470     ``pt_out[427]``     9352.7  9353.7  ``pt_out[184]``     37.6   38.6
+   shift  code in              470     ``code_data[63]``   9321.2  9322.2  ``code_data[39]``   27.0   28.0
+   shift  code out             470     ``code_credit``     9365.5  9366.5  ``code_credit``     110.8  111.8
+   shift  result in            376     ``res_ready``       9244.7  9245.7  ``res_ready``       24.6   25.6
+   shift  result out           376     ``res_data[12]``    9445.9  9446.9  ``res_data[23]``    61.7   62.7
+   shift  AHB in               900     ``ahb_haddr[4]``    8587.5  8588.5  ``ahb_hwdata[19]``  17.3   18.3
+   shift  AHB out              900     ``ahb_hrdata[11]``  8912.2  8913.2  ``ahb_hrdata[10]``  63.6   64.6
+   shift  scan in              3000    ``scan_in[3]``      6785.3  6786.3  ``scan_in[8]``      15.0   16.0
+   shift  scan out             3000    ``scan_out[12]``    6800.9  6801.9  ``scan_out[7]``     47.5   48.5
+   shift  scan in (chain 15)   3000    ``scan_in[15]``     6843.9  6844.9  ``scan_in[15]``     42.9   43.9
+   shift  scan out (chain 15)  3000    ``scan_out[15]``    6827.4  6828.4  ``scan_out[15]``    90.2   91.2
+   =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
+
+.. table:: Slack at FF, model and block, release 1.1 (ps)
+
+   =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
+   Mode   Interface            Budget  Setup port          Model   Block   Hold port           Model  Block
+   =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
+   func   activation in        376     ``act_valid``       308.3   309.3   ``act_data[402]``   10.1   11.1
+   func   activation out       376     ``act_ready``       376.9   377.9   ``act_ready``       130.9  131.9
+   func   pass-through in      470     ``pt_in[195]``      309.7   310.7   ``pt_in[376]``      19.6   20.6
+   func   pass-through out     470     ``pt_out[427]``     328.2   329.2   ``pt_out[186]``     25.9   26.9
+   func   code in              470     ``code_data[63]``   303.7   304.7   ``code_data[108]``  11.9   12.9
+   func   code out             470     ``code_credit``     345.5   346.5   ``code_credit``     79.2   80.2
+   func   result in            376     ``res_ready``       254.3   255.3   ``res_ready``       8.4    9.4
+   func   result out           376     ``res_data[12]``    422.1   423.1   ``res_data[23]``    49.7   50.7
+   func   AHB in               900     ``ahb_haddr[4]``    693.4   694.4   ``ahb_hwdata[19]``  9.0    10.0
+   func   AHB out              900     ``ahb_hrdata[11]``  944.9   945.9   ``ahb_hrdata[10]``  45.1   46.1
+   func   scan in              470     ``scan_in[3]``      302.8   303.8   ``scan_in[8]``      10.3   11.3
+   func   scan out             470     ``scan_out[12]``    306.0   307.0   ``scan_out[6]``     36.6   37.6
+   func   scan in (chain 15)   900     ``scan_in[15]``     966.3   967.3   ``scan_in[15]``     29.3   30.3
+   func   scan out (chain 15)  900     ``scan_out[15]``    956.6   957.6   ``scan_out[15]``    63.9   64.9
+   shift  activation in        376     ``act_valid``       9367.9  9368.9  ``act_data[402]``   12.4   13.4
+   shift  activation out       376     ``act_ready``       9435.3  9436.3  ``act_ready``       128.6  129.6
+   shift  pass-through in      470     ``pt_in[195]``      9369.4  9370.4  ``pt_in[376]``      21.9   22.9
+   shift  pass-through out     470     ``pt_out[427]``     9386.6  9387.6  ``pt_out[186]``     23.6   24.6
+   shift  code in              470     ``code_data[63]``   9363.4  9364.4  ``code_data[108]``  14.2   15.2
+   shift  code out             470     ``code_credit``     9403.9  9404.9  ``code_credit``     76.9   77.9
+   shift  result in            376     ``res_ready``       9313.9  9314.9  ``res_ready``       10.7   11.7
+   shift  result out           376     ``res_data[12]``    9480.5  9481.5  ``res_data[23]``    47.4   48.4
+   shift  AHB in               900     ``ahb_haddr[4]``    8693.4  8694.4  ``ahb_hwdata[19]``  9.0    10.0
+   shift  AHB out              900     ``ahb_hrdata[11]``  8944.9  8945.9  ``ahb_hrdata[10]``  45.1   46.1
+   shift  scan in              3000    ``scan_in[3]``      6832.4  6833.4  ``scan_in[8]``      12.6   13.6
+   shift  scan out             3000    ``scan_out[12]``    6834.4  6835.4  ``scan_out[6]``     34.3   35.3
+   shift  scan in (chain 15)   3000    ``scan_in[15]``     6866.3  6867.3  ``scan_in[15]``     29.3   30.3
+   shift  scan out (chain 15)  3000    ``scan_out[15]``    6856.6  6857.6  ``scan_out[15]``    63.9   64.9
    =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
 
 Resets
@@ -454,6 +454,6 @@ These figures rest on assumptions rather than on models of the real parts:
   view without the derate.
 * The memories' power is the specification's figure, 4 mW for each
   ``fakeram_256x128``, 3 mW for each ``fakeram7_64x256`` and 1 mW for the
-  ``fakeram7_128x64``, 18 mW in all. The 65.2 mW and the IR drop above include
+  ``fakeram7_128x64``, 18 mW in all. The 61.2 mW and the IR drop above include
   it.
 * The logic power follows the activity of the workload run at TT.

@@ -616,9 +616,9 @@ register tree at the level where its input hold is met.
 
 Release 1.0.1 was built before the gate placement and the balance step, with
 the port step alone taking delay buffers out of the ungated root. The figures
-below are that release's. The changed tree has been judged at the tree stage,
-at global route and once after detailed routing, but not through the ECO
-stage or sign-off (record Clock tree for release 1.1).
+below are those of release 1.1, which was built with both (record Release
+1.1), and the causes of the earlier tree are in the record Clock tree for
+release 1.1.
 
 Targets
 -------
@@ -661,44 +661,38 @@ final layout at each corner and mode, with extraction, over every register and
 macro clock pin, and splits the sinks into the port-register leaves, the gated
 subtrees, the other ungated registers and the memories.
 
-.. table:: Clock insertion delay of ``core_clk`` by sink group, release run (ps)
+.. table:: Clock insertion delay of ``core_clk`` by sink group, release 1.1 (ps)
 
-   =========  ======  ============  ============  ============  ======
-   Corner     Group   Sinks         Earliest      Latest        Skew
-   =========  ======  ============  ============  ============  ======
-   SS         port    2,286         329.6         379.7          50.2
-   SS         gated   9,719         313.9         435.4         121.5
-   SS         other   339           258.9         353.0          94.1
-   SS         memory  6             207.0         251.9          44.9
-   SS         all     12,344 flops  258.9         435.4         176.5
-   TT         all     12,344 flops  199.3         322.3         123.0
-   FF         all     12,344 flops  162.0         260.2          98.3
-   =========  ======  ============  ============  ============  ======
+   =========  ========  ============  ============  ============  ======
+   Corner     Group     Sinks         Earliest      Latest        Skew
+   =========  ========  ============  ============  ============  ======
+   SS         port      2,270         290.9         342.0          51.1
+   SS         gated     9,719         278.5         366.3          87.8
+   SS         ungated   355           275.8         328.6          52.9
+   SS         memory    6             183.0         256.9          73.9
+   SS         all       12,344 flops  275.8         366.3          90.5
+   TT         all       12,344 flops  206.8         276.8          70.0
+   FF         all       12,344 flops  166.8         229.3          62.6
+   =========  ========  ============  ============  ============  ======
 
-The mean insertion delay at SS is 366 ps by this script, which takes the late
-arrival, and 358 ps as sign-off reads it. The skew over the registers is
-176 ps at SS, 38 ps more than on the layout of the previous outline, and over
-the 150 ps target. It has three parts:
+The mean insertion delay at SS is 318.8 ps by this script, which takes the
+late arrival, and 311.6 ps as sign-off reads it, against the 350 ps
+target. The register skew is 90.5 ps at SS against 176.5 ps in release 1.0.1,
+within the 150 ps target. What is left has two parts:
 
-* The gated subtrees run from 314 to 435 ps. The gate adds its own delay, and
-  the builder balances the gated branches against the free ones only coarsely.
-  The latest registers are the dot-product array's weight registers.
-* The other ungated registers, 339 of them, are the earliest, from 259 ps. To
-  centre the port registers, the port step takes delay buffers out of the
-  ungated root and then delays only the leaves with port registers, so the
-  other ungated leaves stay early. This layout took out six buffers against
-  four before, which is most of the growth. A clock-tree trial that also
-  delayed the early ungated leaves moved only 5 of them, because most of those
-  registers share their net with buffers of the subtree below, and it was not
-  kept.
-* The memories are clocked 100 to 150 ps ahead of the registers on purpose,
-  which is why the skew over all sinks is 228 ps.
+* The gated subtrees still spread over 88 ps at SS. The balance step pads the
+  early subtrees at their tops to within 60 ps of the latest on the tree
+  stage's estimate, and routing adds the rest. The latest registers are the
+  rotation unit's ``stride4`` stage.
+* At TT and FF the skew falls less than the delays do (70.0 and 62.6 ps),
+  because wire delay, which does not scale with the corner, is a larger part
+  of it there.
 
-The port registers meet their target: 50 ps wide and within 34.8 ps of
-the mean at every corner as sign-off reads it. The mean insertion delay is
-358 ps as sign-off reads it, 8 ps over the 350 ps target. The register skew
-is paid in hold cells (9,049 in the release run, record Closure at the freeze
-outline), and it stays open.
+The memories are clocked 60 to 140 ps ahead of the registers on purpose, which
+is why the skew over all sinks is 183 ps. The port registers are 51 ps wide
+and within 27.6 ps of the mean as sign-off reads it. The register skew
+is still paid in hold cells (8,187 in release 1.1, most of them on scan steps
+under the 18 ps repair margin at global route).
 
 Hold is closed in three steps. The scan chains are stitched with the latest
 clock groups first and the port registers last (``flow/scan_stitch.tcl``), so
@@ -706,9 +700,10 @@ that no scan step goes from the early port-register leaves into a gated
 subtree. The repair at global route uses an 18 ps margin, because extraction
 after detailed routing read hold at most 17 ps worse than the global-route
 estimate on 99% of the closest endpoints (``scripts/hold_gap.tcl``). Last,
-the ``eco`` stage (``flow/eco_reroute.tcl``) extracts the routed block, adds
-delay cells at a 6 ps margin at the slow and the fast corner, and routes
-every signal net again from its guides in a fresh session. In release 1.0.1
+the ``eco`` stage (``flow/eco_reroute.tcl``) extracts the routed block, sizes
+up the cells of the setup paths under 30 ps at SS, adds delay cells at a 6 ps
+margin at the slow and the fast corner, and routes every signal net again
+from its guides in a fresh session. In release 1.0.1
 the delay cells came in the detailed routing session, whose second routing
 pass wrote wiring with thousands of spacing and minimum-area errors that it
 did not report, so the ``eco`` stage threw that wiring away. The routing

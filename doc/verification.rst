@@ -371,7 +371,7 @@ when its input is missing.
      - a database with activation buffer macro 1 flipped
    * - ``scripts/count_vt.tcl`` (``make count-vt``)
      - the SLVT share against the specification's 35%. The release
-       layout has 0% of 88,730 cells.
+       layout has 0% of 87,479 cells.
      - a copy of the placed database with two cells in five swapped to their
        SLVT twins, which reads 40.0%
    * - ``scripts/model_ports.py`` and ``scripts/check_views.py``
@@ -430,6 +430,12 @@ Release 1.0.1 rebuilt that layout from an empty ``build/`` and judged it with
 the calibrated timing models (record: Release 1.0.1). ``signoff run
 --release`` ends in SIGNOFF PASS with 30 checks, the lock included, and all
 eleven faults caught, among them the model with one optimistic arc.
+
+Release 1.1 built its layout with the balanced clock tree in one ``make
+signoff`` from an empty ``build/`` (record: Release 1.1). ``signoff run
+--release`` ends in SIGNOFF PASS with 30 checks, the lock included, with all twelve faults caught,
+among them the clock buffer without load and the slow gated subtrees against
+the 120 ps skew limit.
 
 Not verified yet
 ================

@@ -21,6 +21,7 @@ hold ECO, CPC 4        GDS         +26.1      0        +4.9      0           0  
 freeze, session ECO    GDS         +25.3      0        +7.8      0           26,674   88,730     12,845 (+7,838 mem)
 freeze, routed again   GDS         +26.2      0        +6.9      0           0        88,730     12,845 (+7,838 mem)
 release 1.0.1 rebuild  GDS         +26.2      0        +6.9      0           0        88,730     12,845 (+7,838 mem)
+release 1.1            GDS         +27.1      0        +8.8      0           0        87,479     12,670 (+7,838 mem)
 =====================  ==========  =========  =======  ========  ==========  =======  =========  ===================
 
 Records:
@@ -48,3 +49,8 @@ Records:
   the changed tree at the clock-tree stage, at global route and after
   detailed routing from the release 1.0.1 placement, with the dangling buffer
   traced and checked.
+* ``release_1_1.rst`` is release 1.1: the balanced tree built in full from an
+  empty ``build/``, its targets before and after, hold cells by stage, stage
+  times, the ten worst setup paths, the trials for the next release (hold
+  margin by class, ECO routing of the touched nets, the stock adder map) and
+  the targets that it missed. ``signoff.csv`` now holds its figures.
