@@ -697,9 +697,15 @@ under the 18 ps repair margin at global route).
 Hold is closed in three steps. The scan chains are stitched with the latest
 clock groups first and the port registers last (``flow/scan_stitch.tcl``), so
 that no scan step goes from the early port-register leaves into a gated
-subtree. The repair at global route uses an 18 ps margin, because extraction
-after detailed routing read hold at most 17 ps worse than the global-route
-estimate on 99% of the closest endpoints (``scripts/hold_gap.tcl``). Last,
+subtree. The repair at global route takes two margins: 10 ps on scan steps
+(the SI pins) and 18 ps on every other endpoint. Extraction after detailed
+routing read hold worse than the global-route estimate, on 99% of the
+endpoints that the repair left within 7 ps of its margin at FF, by at most
+3.3 ps on scan steps, 9.0 ps on data pins and 11.4 ps on memory pins, and
+each class takes the ECO's 6 ps above its gap. The repair runs twice, first
+with the scan steps excepted from hold, then on every endpoint at the scan
+margin (``flow/grt_setup.tcl``). Release 1.1 was built with 18 ps on every
+endpoint. Last,
 the ``eco`` stage (``flow/eco_reroute.tcl``) extracts the routed block, sizes
 up the cells of the setup paths under 30 ps at SS, adds delay cells at a 6 ps
 margin at the slow and the fast corner, and routes every signal net again

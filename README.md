@@ -114,6 +114,15 @@ view names in its header the generator, the database and the commit, and
 `make check-views` times the models again and reads every view back.
 `doc/integration.rst` is the guide for the top level.
 
+### After release 1.1
+
+The head of `main` repairs hold at global route with two margins, 10 ps on
+scan steps and 18 ps on every other endpoint (`flow/grt_setup.tcl`), from the
+estimate-to-extraction gap measured by class of endpoint on the routed trial
+of the release 1.1 tree. It was judged at global route only (record *Release 1.1*, Trials for
+the next release), so `make signoff` at the head builds a layout that has not
+been signed off. Rebuild release 1.1 from its commit.
+
 ### Build time
 
 Measured on the release 1.1 run, one `make signoff SIGNOFF_ARGS=--record
