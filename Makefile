@@ -45,14 +45,15 @@ SETTINGS = CODES_PER_CYCLE=$(CODES_PER_CYCLE) DONT_USE=$(DONT_USE_SYNTH)/$(DONT_
 # Stage runner: NAME, inputs, ORFS targets, result, and optionally a command that
 # replaces the ORFS targets. A stage runs again when the
 # hash of its inputs, its settings and the previous stage's stamp changes, or
-# when its result is missing.
+# when its result is missing. Only the files' contents are hashed, not their
+# paths, so that a build folder stays valid in another checkout.
 define stage
 	@mkdir -p $(STAMPS)
 	@if [ -f $(STAMPS)/layout_threads ] && [ "$$(cat $(STAMPS)/layout_threads)" != "$(LAYOUT_THREADS)" ]; then \
 	  echo "$(1): this build folder was made at $$(cat $(STAMPS)/layout_threads) threads, not $(LAYOUT_THREADS): make clean-flow first"; \
 	  exit 1; \
 	fi; echo $(LAYOUT_THREADS) > $(STAMPS)/layout_threads
-	@hash=$$( { echo '$(SETTINGS)'; sha256sum $(2); } | sha256sum | cut -c1-64 ) || exit 1; \
+	@hash=$$( { echo '$(SETTINGS)'; sha256sum $(2) | cut -c1-64; } | sha256sum | cut -c1-64 ) || exit 1; \
 	if [ -f $(4) ] && [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
 	  echo "$(1): up to date"; \
 	else \
@@ -91,11 +92,11 @@ place: global-place
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(RESULTS)/3_place.odb)
 
 cts: place
-	$(call stage,cts,$(STAMPS)/place $(FLOW_COMMON) flow/cts_setup.tcl flow/clock_nets.tcl flow/stray_sinks.tcl flow/clock_balance.tcl flow/port_clocks.tcl flow/memory_clocks.tcl flow/cts_finish.tcl,do-cts,$(RESULTS)/4_cts.odb)
+	$(call stage,cts,$(STAMPS)/place $(FLOW_COMMON) flow/cts_setup.tcl flow/clock_nets.tcl flow/stray_sinks.tcl flow/clock_balance.tcl flow/port_clocks.tcl flow/memory_clocks.tcl flow/scan_restitch.tcl flow/hold_repair.tcl flow/cts_finish.tcl,do-cts,$(RESULTS)/4_cts.odb)
 
 # Detailed routing alone: the ECO stage repairs hold and routes again
 route: cts
-	$(call stage,route,$(STAMPS)/cts $(FLOW_COMMON) flow/fastroute.tcl flow/grt_setup.tcl,do-route,$(RESULTS)/5_route.odb)
+	$(call stage,route,$(STAMPS)/cts $(FLOW_COMMON) flow/fastroute.tcl flow/grt_setup.tcl flow/hold_repair.tcl,do-route,$(RESULTS)/5_route.odb)
 
 final: route
 	$(call stage,final,$(STAMPS)/route $(FLOW_COMMON) flow/final_setup.tcl flow/wire_stubs.tcl,do-finish do-gds,$(RESULTS)/6_final.gds)
@@ -114,7 +115,7 @@ ECO_RUN = mkdir -p $(ECO_RESULTS) && \
 	$(ORFS_ECO) do-6_report do-gds
 
 eco: final
-	$(call stage,eco,$(STAMPS)/final $(FLOW_COMMON) flow/eco_reroute.tcl flow/fastroute.tcl,,$(ECO_RESULTS)/6_final.gds,$(ECO_RUN))
+	$(call stage,eco,$(STAMPS)/final $(FLOW_COMMON) flow/eco_reroute.tcl flow/hold_repair.tcl flow/fastroute.tcl,,$(ECO_RESULTS)/6_final.gds,$(ECO_RUN))
 
 # Views of the routed block for the top level, one session a corner and mode,
 # then each raw model calibrated against the block and timed again. A database
@@ -167,7 +168,7 @@ check-views:
 
 # Project checks on the globally placed database
 CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
-CHECK_ENV = CHECK_DB=$(CHECK_DB) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME)
+CHECK_ENV = CHECK_DB=$(CHECK_DB) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) $(if $(CHECK_UTILIZATION),CHECK_UTILIZATION=$(CHECK_UTILIZATION))
 
 check-floorplan:
 	$(CHECK_ENV) $(OPENROAD_RUN) scripts/check_floorplan.tcl

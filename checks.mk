@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG = signoff/gemv_slice.toml
 SIGNOFF_JOBS ?= 4
 
-.PHONY: ci test model-check table-check xcheck bench-signoff early-signoff scan-sim clock-report signoff
+.PHONY: ci test model-check table-check xcheck bench-signoff early-signoff scan-sim clock-report hold-cells setup-path-holds signoff
 
 model-check:
 	python3 model/test_model.py
@@ -59,6 +59,19 @@ clock-report:
 	done; \
 	exit $$status
 
+# Hold cells by stage and class, and the scan steps, of a layout
+HOLD_DB ?= $(ECO_RESULTS)/6_final.odb
+
+hold-cells:
+	HOLD_DB=$(HOLD_DB) $(OPENROAD_RUN) scripts/hold_buffers.tcl
+	STEPS_DB=$(HOLD_DB) $(OPENROAD_RUN) scripts/scan_steps.tcl
+
+# Hold cells on the worst setup paths at SS, which fails on one ahead of a
+# branch point
+setup-path-holds:
+	HOLD_DB=$(ECO_RESULTS)/6_final.odb SETUP_SPEF=$(ECO_RESULTS)/6_final.spef PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD_RUN) scripts/setup_path_holds.tcl
+
 # Record pictures of a layout: cells by unit, the core_clk tree and the worst
 # setup path, each a PNG in PICTURE_DIR. The data goes to build/pictures/.
 PICTURE_DB ?= $(ECO_RESULTS)/6_final.odb
@@ -83,6 +96,9 @@ signoff: handoff
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory count-vt CHECK_DB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/3_place.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/4_cts.odb CHECK_UTILIZATION=0 || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory hold-cells || status=1; \
+	$(MAKE) --no-print-directory setup-path-holds || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status

@@ -46,6 +46,11 @@ export HOLD_SLACK_MARGIN = 10
 # A tree of strong buffers keeps the insertion delay, and with it the derated
 # part of every hold check, short.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_$(if $(filter LVT,$(firstword $(ASAP7_USE_VT))),L,R)
+# The builder's dummy loads (1,063 cells on release 1.1) are left out. The
+# balance step delays whole subtrees by the timer's figures, and on the same
+# placement it left the registers within 78.3 ps at SS without them, against
+# 78.5 ps with them. These arguments replace the stock ones, so they repeat them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -dont_use_dummy_load
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_setup.tcl

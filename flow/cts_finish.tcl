@@ -8,6 +8,9 @@ source $::env(FLOW_DIR)/clock_balance.tcl
 source $::env(FLOW_DIR)/port_clocks.tcl
 source $::env(FLOW_DIR)/memory_clocks.tcl
 
+# Put the scan chains in order leaf by leaf, before any hold repair
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
 # Reread the constraints against the built tree, so that port budgets count from
 # the registers' mean clock arrival
 set ::clock_tree_built 1
@@ -16,10 +19,11 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 
-# Repair setup and hold at both corners. The hold delay cells are freed here
-# because the memory and scan paths need many small delays.
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_timing_helper
+# Repair setup at both corners. Hold waits for global route. Repaired here as
+# well, on placement estimates and on port budgets counted from a tree without
+# wires, it took 4,416 delay cells at this stage and 5,557 by the end of global
+# route on the release 1.1 placement.
+repair_timing_helper -setup
 report_worst_slack -max
 report_worst_slack -min
 report_tns

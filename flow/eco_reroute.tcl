@@ -21,11 +21,6 @@ if {![info exists ::env(ECO_ROUTE_ITERATIONS)]} {
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/6_eco_in.spef
 
-# Reread the constraints against the built tree, as after clock tree synthesis
-set ::clock_tree_built 1
-source $::env(FLOW_DIR)/flow.sdc
-set_propagated_clock [all_clocks]
-
 # Extraction, read into each corner on its own
 proc extract_corners {spef} {
   define_process_corner -ext_model_index 0 X
@@ -44,6 +39,18 @@ proc report_hold {label} {
 }
 
 extract_corners $spef
+
+# Reread the constraints against the extracted tree, then the extraction for
+# the constraints' port loads. The port budgets count from the register nearest
+# the mean clock arrival, and read before extraction, on a tree without wires,
+# the mean came 76 ps early at FF and every input's hold read 7.3 ps worse
+# than sign-off's.
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/flow.sdc
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
 report_hold before
 
 # Free the hold delay cells, as at the clock tree stage
@@ -71,7 +78,8 @@ global_route -start_incremental
 # endpoints came out of detailed routing between +22 and +25 ps at SS, and
 # sizing ten cells on their paths gave +27.9 ps on the same extraction.
 repair_timing -setup -setup_margin 30 -skip_pin_swap -verbose
-repair_timing -hold -hold_margin $margin -verbose
+source $::env(FLOW_DIR)/hold_repair.tcl
+repair_hold_at_endpoints $margin
 
 # Free the resized cells, which may now overlap their neighbours
 set resized 0

@@ -62,7 +62,10 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set with_taps [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}]
 set low 45.0
 set high 49.5
-if {$utilization < $low || $utilization > $high} {
+if {[info exists ::env(CHECK_UTILIZATION)] && !$::env(CHECK_UTILIZATION)} {
+  puts [format "Utilization %.1f%% (%.1f%% with taps), %d cells, not held to the placement bounds at this stage" \
+    $utilization $with_taps $cells]
+} elseif {$utilization < $low || $utilization > $high} {
   fail [format "utilization %.1f%% lies outside %.1f to %.1f%%" $utilization $low $high]
 } else {
   pass [format "utilization %.1f%% (%.1f%% with taps), %d cells" $utilization $with_taps $cells]
