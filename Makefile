@@ -117,9 +117,10 @@ eco: final
 	$(call stage,eco,$(STAMPS)/final $(FLOW_COMMON) flow/eco_reroute.tcl flow/fastroute.tcl,,$(ECO_RESULTS)/6_final.gds,$(ECO_RUN))
 
 # Views of the routed block for the top level, one session a corner and mode,
-# then each raw model calibrated against the block and timed again. A database
-# given as VIEW_RESULTS is taken as it stands, without the flow; VIEW_COMMIT
-# then names the commit that built it.
+# then the block's ports timed at every view point (flow/view_points.tcl) in
+# a session of their own, and each raw model calibrated against the block and
+# timed again. A database given as VIEW_RESULTS is taken as it stands,
+# without the flow; VIEW_COMMIT then names the commit that built it.
 HANDOFF ?= $(CURDIR)/build/handoff/$(VARIANT)
 VIEW_CORNERS = slow fast typical
 VIEW_MODES = func shift
@@ -128,34 +129,38 @@ VIEW_ENV = VIEW_VT='$(or $(ASAP7_USE_VT),LVT)' VIEW_RESULTS=$(VIEW_RESULTS) VIEW
 	PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) $(if $(VIEW_COMMIT),VIEW_COMMIT='$(VIEW_COMMIT)')
 STA = $(shell command -v sta)
 view_lib = $(HANDOFF)/gemv_slice_$(if $(filter shift,$(1)),shift_)$(2).lib
-time_model = VIEW_CORNER=$(2) VIEW_MODE=$(1) VIEW_DIR=$(HANDOFF) PROJECT_DIR=$(CURDIR) VIEW_LIB=$(3) VIEW_PORTS=$(4) \
-	$(STA) -no_splash -exit flow/model_ports.tcl > $(HANDOFF)/work/$(notdir $(4:.tsv=.log)) 2>&1 \
-	|| { tail -20 $(HANDOFF)/work/$(notdir $(4:.tsv=.log)); exit 1; };
+time_model = VIEW_CORNER=$(2) VIEW_MODE=$(1) VIEW_DIR=$(HANDOFF) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+	VIEW_LIB=$(3) VIEW_PORTS=$(4) \
+	$(STA) -no_splash -exit flow/model_ports.tcl > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; };
 
 # The corners run side by side, each as a func session and then a shift
-# session, which reads the func session's extraction.
+# session, which reads the func session's extraction, then the block's ports
+# in both modes.
 handoff: $(if $(filter $(ECO_RESULTS),$(VIEW_RESULTS)),eco)
 	mkdir -p $(HANDOFF)/work
 	$(foreach corner,$(VIEW_CORNERS),( $(foreach mode,$(VIEW_MODES),echo "handoff: $(corner) corner, $(mode)" && \
 	  VIEW_CORNER=$(corner) VIEW_MODE=$(mode) $(VIEW_ENV) \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/handoff.tcl > $(HANDOFF)/$(mode)_$(corner).log 2>&1 && ) \
+	  $(foreach mode,$(VIEW_MODES),echo "handoff: $(corner) corner, $(mode) block ports" && \
+	  VIEW_CORNER=$(corner) VIEW_MODE=$(mode) $(VIEW_ENV) \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/block_ports.tcl > $(HANDOFF)/ports_$(mode)_$(corner).log 2>&1 && ) \
 	  true || { tail -20 $(HANDOFF)/*_$(corner).log; exit 1; } ) & pids="$$pids $$!";) \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
-	  $(call time_model,$(mode),$(corner),$(HANDOFF)/work/raw_$(mode)_$(corner).lib,$(HANDOFF)/work/raw_model_$(mode)_$(corner).tsv) \
-	  python3 scripts/calibrate_model.py --raw $(HANDOFF)/work/raw_$(mode)_$(corner).lib \
+	  $(call time_model,$(mode),$(corner),$(HANDOFF)/work/raw_$(mode)_$(corner).lib,$(HANDOFF)/work/raw_model_$(mode)_$(corner)) \
+	  python3 scripts/calibrate_model.py --raw $(HANDOFF)/work/raw_$(mode)_$(corner).lib --points flow/view_points.tcl \
 	    --block $(HANDOFF)/work/block_$(mode)_$(corner).tsv --model $(HANDOFF)/work/raw_model_$(mode)_$(corner).tsv \
 	    --out $(call view_lib,$(mode),$(corner)) || exit 1;))
 	$(MAKE) --no-print-directory model-ports
-	cat $(HANDOFF)/clocks_*.txt $(HANDOFF)/ports_slow.txt
+	cat $(HANDOFF)/clocks_*.txt $(HANDOFF)/ports_slow.txt $(HANDOFF)/window.txt
 
-# Time each model under its budget SDC and compare it with the block, port by
-# port (ports_CORNER.txt)
+# Time each model under its budget SDC at every view point and compare it
+# with the block, port by port (ports_CORNER.txt, window.txt)
 .PHONY: model-ports
 model-ports:
 	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
-	  $(call time_model,$(mode),$(corner),$(call view_lib,$(mode),$(corner)),$(HANDOFF)/work/model_$(mode)_$(corner).tsv)))
-	python3 scripts/model_ports.py --views $(HANDOFF)
+	  $(call time_model,$(mode),$(corner),$(call view_lib,$(mode),$(corner)),$(HANDOFF)/work/model_$(mode)_$(corner))))
+	python3 scripts/model_ports.py --views $(HANDOFF) --points flow/view_points.tcl
 
 # Time the models again, then read every view back and compare outlines and pins
 .PHONY: check-views

@@ -152,12 +152,10 @@ set text [regsub {\n  nom_process } $text "\n  voltage_map (VDD, $volts);\n  vol
 write_view $work_dir/raw_${mode}_$corner.lib "/* %s */" $text
 puts "Views: wrote the raw $mode model of the $corner corner at [expr {[clock seconds] - $started}] s"
 
-# Write every port's slack in the block, and the budget lines with their
-# ports, for the calibration and the model against block table
+# Write the budget lines with their ports for the model against block table.
+# flow/block_ports.tcl times the block's ports in a session of its own.
 source $project_dir/flow/port_slacks.tcl
-write_port_slacks $work_dir/block_${mode}_$corner.tsv
 write_budget_lines $model_sdc $work_dir/lines_${mode}_$corner.tsv
-puts "Views: timed every port of the $corner corner in $mode at [expr {[clock seconds] - $started}] s"
 
 # Write the port budgets for the top in both modes. Each delay counts from the
 # clock edge at the block's clock port: the insertion delay to the reference

@@ -3,30 +3,33 @@
 # Write the worst setup and hold slack (ps) of every data port, one row a bit:
 # port, side, setup slack, hold slack, with - where no path is timed. The block
 # session and the model session both call it, so that their rows compare.
+# The slack is the port's own, which is the worst of its paths and some 30
+# times faster to get than the paths. Call settle_port_slacks first.
 proc write_port_slacks {path} {
   set clocks {core_clk fabric_clk}
   set sink [open $path w]
-  foreach {side option ports} [list input -from [all_inputs] output -to [all_outputs]] {
+  foreach {side ports} [list input [all_inputs] output [all_outputs]] {
     foreach port [lsort [lmap object $ports {get_full_name $object}]] {
       if {$port in $clocks} {
         continue
       }
       set row [list $port $side]
-      foreach path_delay {max min} {
-        set worst -
-        foreach end [sta::find_timing_paths $option [get_ports $port] -path_delay $path_delay \
-          -group_path_count 1 -endpoint_path_count 1] {
-          set slack [expr {[$end slack] * 1e12}]
-          if {$worst eq "-" || $slack < $worst} {
-            set worst $slack
-          }
-        }
-        lappend row [expr {$worst eq "-" ? "-" : [format %.3f $worst]}]
+      foreach property {slack_max slack_min} {
+        set slack [get_property [get_ports $port] $property]
+        lappend row [expr {[string is double -strict $slack] && abs($slack) < 1e20 ? [format %.3f $slack] : "-"}]
       }
       puts $sink [join $row "\t"]
     }
   }
   close $sink
+}
+
+# Time once, then set every input's transition again. On the first search
+# OpenSTA gives an input that reaches no check a slack (0 on scan_en, -963.6 ps
+# on ahb_htrans[0] at SS), and after any change of the inputs it gives INF.
+proc settle_port_slacks {} {
+  sta::worst_slack_cmd max
+  set_input_transition 0 [all_inputs]
 }
 
 # Write each budget line of a mode's constraints with its port bits: heading,

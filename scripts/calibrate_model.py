@@ -9,11 +9,16 @@ import sys
 GUARD_PS = 1.0
 CONSTRAINT_TABLES = ("rise_constraint", "fall_constraint")
 DELAY_TABLES = ("cell_rise", "cell_fall")
+CONSTRAINT_TEMPLATE = "constraint_slews"
+DELAY_TEMPLATE = "delay_slew_load"
 PIN = re.compile(r'^\s*pin\("([^"]+)"\) \{$')
 TIMING = re.compile(r"^(\s*)timing\(\) \{$")
 TIMING_TYPE = re.compile(r"^\s*timing_type : (\w+);$")
-TABLE = re.compile(r"^\s*(\w+)\((?:\w+)\) \{$")
-VALUES = re.compile(r'^(\s*values\()(.*)(\);)$')
+TABLE = re.compile(r"^(\s*)(\w+)\((\w+)\) \{$")
+INDEX = re.compile(r'^\s*index_1\("([^"]*)"\);$')
+VALUES = re.compile(r'^\s*values\("([^"]*)"\);$')
+TEMPLATE = re.compile(r"^\s*lu_table_template\((\w+)\) \{$")
+POINT_LIST = re.compile(r"^set (view_slews|view_loads) \{([^}]*)\}$", re.M)
 
 
 class CalibrationError(Exception):
@@ -22,6 +27,8 @@ class CalibrationError(Exception):
 
 def read_slacks(path):
     """{port: (side, setup, hold)} from a port slack table, None where untimed."""
+    if not path.is_file():
+        raise CalibrationError(f"{path}: missing")
     slacks = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split("\t")
@@ -34,28 +41,23 @@ def read_slacks(path):
     return slacks
 
 
-def shift_values(line, shift):
-    """A values(...) line with every entry moved by shift ps."""
-    match = VALUES.match(line)
-    if not match:
-        raise CalibrationError(f"unparsed table line: {line.strip()}")
-    rows = re.findall(r'"([^"]*)"', match.group(2))
-    moved = ['"' + ",".join(f"{float(value) + shift:.5f}" for value in row.split(",")) + '"' for row in rows]
-    return match.group(1) + ", ".join(moved) + match.group(3)
+def point_path(budget_path, point):
+    """The slack table of a point, named after the budget point's table."""
+    return budget_path if point == "budget" else budget_path.with_name(f"{budget_path.stem}_{point}.tsv")
 
 
-def shift_group(lines, tables, shift):
-    """Lines of a timing group with the named tables moved by shift ps."""
-    result = []
-    table = None
-    for line in lines:
-        match = TABLE.match(line)
-        if match:
-            table = match.group(1)
-        if table in tables and line.lstrip().startswith("values("):
-            line = shift_values(line, shift)
-        result.append(line)
-    return result
+def read_index(path):
+    """Slews (ps) and loads (fF) of the table index, from the view points."""
+    found = {name: [float(value) for value in values.split()] for name, values in POINT_LIST.findall(path.read_text())}
+    if set(found) != {"view_slews", "view_loads"}:
+        raise CalibrationError(f"{path}: no view_slews or view_loads")
+    slews, loads = found["view_slews"], found["view_loads"]
+    for label, values in (("slews", slews), ("loads", loads)):
+        if len(values) < 2 or values != sorted(set(values)):
+            raise CalibrationError(f"{path}: the {label} do not rise")
+    if slews[0] != 0:
+        raise CalibrationError(f"{path}: the first slew is not the ideal edge, 0 ps")
+    return slews, loads
 
 
 def group_end(lines, start):
@@ -68,15 +70,142 @@ def group_end(lines, start):
     raise CalibrationError(f"group at line {start + 1} is not closed")
 
 
-def calibrate(raw_lines, block, model, guard):
-    """The calibrated lines and the shifts made, by kind."""
-    shifts = {"setup": [], "hold": [], "late": [], "early": []}
+def interpolate(index, values, at):
+    """Linear lookup of a 1-D table, extended past its ends."""
+    if len(index) == 1:
+        return values[0]
+    position = 1
+    while position < len(index) - 1 and index[position] < at:
+        position += 1
+    low, high = index[position - 1], index[position]
+    return values[position - 1] + (values[position] - values[position - 1]) * (at - low) / (high - low)
+
+
+def numbers(text):
+    return [float(value) for value in text.split(",") if value.strip()]
+
+
+def table_lines(indent, name, template, index_1, index_2, rows):
+    """A 2-D table group."""
+    inner = indent + "  "
+    lines = [f"{indent}{name}({template}) {{",
+             f'{inner}index_1("{", ".join(f"{value:g}" for value in index_1)}");',
+             f'{inner}index_2("{", ".join(f"{value:g}" for value in index_2)}");']
+    texts = ['"' + ",".join(f"{value:.5f}" for value in row) + '"' for row in rows]
+    for number, text in enumerate(texts):
+        opening = f"{inner}values(" if number == 0 else f"{inner}       "
+        closing = ");" if number == len(texts) - 1 else ", \\"
+        lines.append(opening + text + closing)
+    lines.append(f"{indent}}}")
+    return lines
+
+
+class Calibration:
+    def __init__(self, slews, loads, block, model, guard):
+        self.slews = slews
+        self.loads = loads
+        self.block = block
+        self.model = model
+        self.guard = guard
+        self.shifts = {"setup": [], "hold": [], "late": [], "early": []}
+
+    def excess(self, port, column, point):
+        """The model's slack less the block's at one point, plus the guard."""
+        block_slack = self.block[point].get(port, (None, None, None))[column]
+        model_slack = self.model[point].get(port, (None, None, None))[column]
+        if block_slack is None or model_slack is None:
+            check = "setup" if column == 1 else "hold"
+            raise CalibrationError(f"{port} has an arc, but the block or the model times no {check} path at {point}")
+        return model_slack - block_slack + self.guard
+
+    def surface(self, port, column, side):
+        """Shifts over (data slew, clock slew) for an input, or (clock slew, load) for an output.
+
+        The data slew and the load are timed together at data_N, the clock slew
+        alone at clock_N, and the two add, since they act on separate paths."""
+        along = [self.excess(port, column, f"data_{index}") for index in range(len(self.slews))]
+        base = self.excess(port, column, "budget")
+        clock = [0.0] + [self.excess(port, column, f"clock_{index}") - base for index in range(1, len(self.slews))]
+        if side == "input":
+            return [[data + delta for delta in clock] for data in along]
+        return [[load + delta for load in along] for delta in clock]
+
+    def constraint_group(self, port, group, check):
+        shifts = self.surface(port, 1 if check == "setup" else 2, "input")
+        self.shifts[check] += [value for row in shifts for value in row]
+        result = []
+        index = 0
+        while index < len(group):
+            match = TABLE.match(group[index])
+            if not match or match.group(2) not in CONSTRAINT_TABLES:
+                result.append(group[index])
+                index += 1
+                continue
+            end = group_end(group, index)
+            values = [numbers(found.group(1)) for found in map(VALUES.match, group[index:end]) if found]
+            if len(values) != 1 or len(values[0]) != 1:
+                raise CalibrationError(f"{port}: the raw {check} table {match.group(2)} is not one scalar")
+            raw = values[0][0]
+            rows = [[raw + shift for shift in row] for row in shifts]
+            result += table_lines(match.group(1), match.group(2), CONSTRAINT_TEMPLATE, self.slews, self.slews, rows)
+            index = end + 1
+        return result
+
+    def delay_group(self, port, group, column, sign):
+        shifts = [[sign * value for value in row] for row in self.surface(port, column, "output")]
+        self.shifts["late" if column == 1 else "early"] += [value for row in shifts for value in row]
+        result = []
+        index = 0
+        while index < len(group):
+            match = TABLE.match(group[index])
+            if not match or match.group(2) not in DELAY_TABLES:
+                result.append(group[index])
+                index += 1
+                continue
+            end = group_end(group, index)
+            raw_index = [numbers(found.group(1)) for found in map(INDEX.match, group[index:end]) if found]
+            values = [numbers(found.group(1)) for found in map(VALUES.match, group[index:end]) if found]
+            if len(raw_index) != 1 or len(values) != 1 or len(raw_index[0]) != len(values[0]):
+                raise CalibrationError(f"{port}: the raw table {match.group(2)} is not one row over the load")
+            raw = [interpolate(raw_index[0], values[0], load) for load in self.loads]
+            rows = [[value + shift for value, shift in zip(raw, row)] for row in shifts]
+            result += table_lines(match.group(1), match.group(2), DELAY_TEMPLATE, self.slews, self.loads, rows)
+            index = end + 1
+        return result
+
+
+def calibrate(raw_lines, calibration):
+    """The calibrated lines."""
     seen = set()
     result = []
     port = None
     index = 0
+    templates = 0
     while index < len(raw_lines):
         line = raw_lines[index]
+
+        # New templates after the raw model's last one
+        if TEMPLATE.match(line):
+            end = group_end(raw_lines, index)
+            result += raw_lines[index:end + 1]
+            index = end + 1
+            templates += 1
+            if not TEMPLATE.match(raw_lines[index] if index < len(raw_lines) else ""):
+                slews = ", ".join(f"{value:g}" for value in calibration.slews)
+                loads = ", ".join(f"{value:g}" for value in calibration.loads)
+                result += [f"  lu_table_template({CONSTRAINT_TEMPLATE}) {{",
+                           "    variable_1 : constrained_pin_transition;",
+                           "    variable_2 : related_pin_transition;",
+                           f'    index_1("{slews}");',
+                           f'    index_2("{slews}");',
+                           "  }",
+                           f"  lu_table_template({DELAY_TEMPLATE}) {{",
+                           "    variable_1 : input_net_transition;",
+                           "    variable_2 : total_output_net_capacitance;",
+                           f'    index_1("{slews}");',
+                           f'    index_2("{loads}");',
+                           "  }"]
+            continue
         match = PIN.match(line)
         if match:
             port = match.group(1)
@@ -100,49 +229,33 @@ def calibrate(raw_lines, block, model, guard):
         if kind in ("min_clock_tree_path", "max_clock_tree_path"):
             result.extend(group)
             continue
-        if port not in block or port not in model:
-            raise CalibrationError(f"{port} has a {kind} arc but no row in the block or model table")
-        _, block_setup, block_hold = block[port]
-        _, model_setup, model_hold = model[port]
-
-        # Setup and hold constraints move by the model's excess slack
         if kind in ("setup_rising", "hold_rising"):
-            check = "setup" if kind == "setup_rising" else "hold"
-            block_slack, model_slack = (block_setup, model_setup) if check == "setup" else (block_hold, model_hold)
-            if block_slack is None or model_slack is None:
-                raise CalibrationError(f"{port} has a {kind} arc but the block or the model times no {check} path")
-            shift = model_slack - block_slack + guard
-            shifts[check].append(shift)
-            result.extend(shift_group(group, CONSTRAINT_TABLES, shift))
+            result += calibration.constraint_group(port, group, "setup" if kind == "setup_rising" else "hold")
             continue
         if kind != "rising_edge":
             raise CalibrationError(f"{port} has a {kind} arc, which the calibration does not handle")
 
         # The late clock-to-output times setup, and an early copy times hold
-        if block_setup is None or model_setup is None:
-            raise CalibrationError(f"{port} has a clock-to-output arc but no setup path in the block or the model")
-        shift = model_setup - block_setup + guard
-        shifts["late"].append(shift)
-        result.extend(shift_group(group, DELAY_TABLES, shift))
-        if block_hold is None:
+        result += calibration.delay_group(port, group, 1, 1)
+        if calibration.block["budget"][port][2] is None:
             continue
-        if model_hold is None:
-            raise CalibrationError(f"{port} has a hold path in the block but not in the model")
-        shift = -(model_hold - block_hold + guard)
-        shifts["early"].append(shift)
-        early = shift_group(group, DELAY_TABLES, shift)
+        early = calibration.delay_group(port, group, 2, -1)
         position = next(number for number, text in enumerate(early) if TIMING_TYPE.match(text))
         indent = re.match(r"^\s*", early[position]).group(0)
         early.insert(position + 1, f'{indent}sdf_cond : "early";')
-        result.extend(early)
-    return result, shifts
+        result += early
+    if templates == 0:
+        raise CalibrationError("the raw model has no table template")
+    return result
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--raw", type=pathlib.Path, required=True, help="model from write_timing_model")
-    parser.add_argument("--block", type=pathlib.Path, required=True, help="port slacks of the block")
-    parser.add_argument("--model", type=pathlib.Path, required=True, help="port slacks of the raw model")
+    parser.add_argument("--block", type=pathlib.Path, required=True,
+                        help="port slacks of the block at the budget point; the other points' tables sit beside it")
+    parser.add_argument("--model", type=pathlib.Path, required=True, help="port slacks of the raw model, likewise")
+    parser.add_argument("--points", type=pathlib.Path, required=True, help="flow/view_points.tcl")
     parser.add_argument("--out", type=pathlib.Path, required=True, help="calibrated model")
     parser.add_argument("--guard", type=float, default=GUARD_PS, help="slack left below the block's (ps)")
     args = parser.parse_args()
@@ -150,33 +263,41 @@ def main():
     try:
         print(f"calibrate_model: reading {args.raw}")
         raw_lines = args.raw.read_text().splitlines()
-        block = read_slacks(args.block)
-        model = read_slacks(args.model)
+        slews, loads = read_index(args.points)
+        points = ["budget"] + [f"data_{index}" for index in range(len(slews))] + \
+                 [f"clock_{index}" for index in range(1, len(slews))]
+        block = {point: read_slacks(point_path(args.block, point)) for point in points}
+        model = {point: read_slacks(point_path(args.model, point)) for point in points}
         if not any(re.match(r'\s*time_unit\s*:\s*"1ps"\s*;$', line) for line in raw_lines):
             raise CalibrationError(f"{args.raw}: time unit is not 1ps")
-        lines, shifts = calibrate(raw_lines, block, model, args.guard)
+        calibration = Calibration(slews, loads, block, model, args.guard)
+        lines = calibrate(raw_lines, calibration)
     except (CalibrationError, OSError, ValueError) as error:
         print(f"calibrate_model: FAIL: {error}")
         return 1
 
     # Say in the header what was changed, after the generator's lines
+    slew_range = f"{slews[0]:g} to {slews[-1]:g} ps"
+    load_range = f"{loads[0]:g} to {loads[-1]:g} fF"
     header = [
         "Calibrated by scripts/calibrate_model.py from the model that write_timing_model wrote.",
-        f"Every arc is moved so that, under the budget SDC, each port's slack equals the block's less {args.guard:g} ps.",
+        f"Each arc is a table that gives, at each index point, the block's slack at its port less {args.guard:g} ps,",
+        f"under the budget SDC: setup and hold over input and clock transition ({slew_range}),",
+        f"clock-to-output over clock transition ({slew_range}) and output load ({load_range}).",
         "This folds in the derates, which write_timing_model sets aside, and the early clock path.",
         'Each output gains a second clock-to-output arc, sdf_cond "early", from the earliest change, for hold.',
     ]
     for kind, label in (("setup", "setup constraints"), ("hold", "hold constraints"),
                         ("late", "late clock-to-output"), ("early", "early clock-to-output")):
-        values = shifts[kind]
+        values = calibration.shifts[kind]
         if values:
-            header.append(f"Moved {len(values)} {label} by {min(values):+.1f} to {max(values):+.1f} ps.")
+            header.append(f"Moved the {label} by {min(values):+.1f} to {max(values):+.1f} ps.")
     origin = 0
     while origin < len(lines) and lines[origin].startswith("/*"):
         origin += 1
     lines[origin:origin] = [f"/* {text} */" for text in header]
     args.out.write_text("\n".join(lines) + "\n")
-    for text in header[4:]:
+    for text in header[6:]:
         print(f"calibrate_model: {text}")
     print(f"calibrate_model: wrote {args.out}")
     return 0

@@ -20,18 +20,23 @@ def main():
     if setup is None or any(lines[number].strip().startswith("pin(") for number in range(start + 1, setup)):
         sys.exit(f"FAIL: pin {port} has no setup arc in {path}")
 
-    # Lower its two constraint tables, so that the model reads more slack
+    # Lower its two constraint tables, so that the model reads more slack.
+    # A table's values may run over several lines, one row a line.
     changed = 0
+    inside = False
     for number in range(setup, len(lines)):
-        match = re.match(r'^(\s*values\(")([^"]*)("\);)$', lines[number])
-        if match:
-            values = ",".join(f"{float(value) - amount:.5f}" for value in match.group(2).split(","))
-            lines[number] = match.group(1) + values + match.group(3)
+        line = lines[number]
+        if line.strip().startswith("values("):
+            inside = True
+        if not inside:
+            continue
+        lines[number] = re.sub(r'"([^"]*)"', lambda match: '"' + ",".join(
+            f"{float(value) - amount:.5f}" for value in match.group(1).split(",")) + '"', line)
+        if line.rstrip().endswith(");"):
+            inside = False
             changed += 1
         if changed == 2:
             break
-    if changed != 2:
-        sys.exit(f"FAIL: the setup arc of {port} has {changed} tables, not 2")
     open(path, "w").write("\n".join(lines) + "\n")
     print(f"optimistic_arc: setup arc of {port} in {path} lowered by {amount:g} ps")
 
