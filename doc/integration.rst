@@ -51,19 +51,20 @@ view begins with a header that names the generator, the database and the
 commit. The GDS is a plain copy of the final one.
 
 Run ``make check-views`` after ``make handoff``. It times every model again
-under its budget file and fails unless, at every port, corner and mode, for
-setup and for hold, the model's slack lies between the block's own and 15 ps
-below it (``scripts/model_ports.py``). It then reads the views back and
-fails unless the LEF's size equals the die in the database's DEF, every signal
-pin lies on its edge and layer, the supply pins lie on M9 alone, the
+under its budget file at every operating point of the comparison (see The
+model against the block) and fails unless, at every port, corner, mode and
+point, for setup and for hold, the model's slack lies between the block's own
+and 15 ps below it (``scripts/model_ports.py``). It then reads the views back
+and fails unless the LEF's size equals the die in the database's DEF, every
+signal pin lies on its edge and layer, the supply pins lie on M9 alone, the
 obstructions cover exactly the routing layers, the pins of the LEF, the
 netlist, each Liberty model and each SPEF agree in name, direction and bus
 width, and all views name the same database and commit. A missing file or a
 section it cannot parse is a failure. Removing the pin ``act_valid`` from a
 copy of the abstract made it fail with ``FAIL: LEF has no port act_valid``,
 and lowering the setup arc of ``act_valid`` in the SS model by 20 ps made it
-fail with ``FAIL: slow func setup act_valid: model slack ... is above the
-block's``. Both are faults in the sign-off configuration.
+fail with ``FAIL: slow func setup act_valid at budget: model slack ... is
+above the block's``. Both are faults in the sign-off configuration.
 
 Outline and pins
 ================
@@ -220,25 +221,58 @@ What the Liberty models contain
 
 Each model starts from OpenROAD's ``write_timing_model`` on the extracted
 layout, with propagated clocks, the mode's constraints and no driving cell on
-any port. ``write_timing_model`` leaves out the 5% derates and gives each
-output one clock-to-output arc from the late path, so on its own it reads
-more slack than the block. ``scripts/calibrate_model.py`` therefore moves each
-arc by the difference: the block and the raw model are timed port by port
-under the same budget file, and every setup arc, hold arc and clock-to-output
-arc is shifted so that the model's slack at its port equals the block's own
-less 1 ps. The header of each model says what was moved and by how much.
+any port. ``write_timing_model`` leaves out the 5% derates, gives each output
+one clock-to-output arc from the late path and makes every setup and hold arc
+one scalar for any input slew, so on its own it reads more slack than the
+block, and its error changes with the drivers and loads around it.
+``scripts/calibrate_model.py`` therefore rebuilds each arc as a table from the
+block itself. The block's ports are timed in a session of their own for each
+corner and mode (``flow/block_ports.tcl``), under the same budget file as the
+model with the block's derates, at the operating points of
+``flow/view_points.tcl``, and the raw model is timed at the same points in
+the wrapper. At each point the table entry is moved so that the model's slack
+at its port equals the block's own less 2 ps. The header of each model says
+what was moved and by how much, and over which transitions and loads.
+
+.. table:: Operating points of the calibration and the check
+
+   ===============  ======================  ====================  ================  ===========
+   Point            Data inputs             Clock inputs          Outputs           Used for
+   ===============  ======================  ====================  ================  ===========
+   ``budget``       ideal edge              ideal edge            budget file       both
+   ``data_0`` to    ideal edge, then        ideal edge            1.44 to 92.16 fF  calibration
+   ``data_6``       ``BUFx12f``,
+                    ``BUFx6f``, ``BUFx4``,
+                    ``BUFx3``, ``INVx1``,
+                    ``INVxp67``
+   ``clock_0`` to   ``BUFx4``               ideal edge, then the  budget file       calibration
+   ``clock_6``                              same six drivers
+   ``own_driver``   ``BUFx4``               ``BUFx4``             budget file       both
+   ``weak_driver``  ``BUFx2``               ``BUFx2``             twice the budget  check only
+                                                                  file
+   ===============  ======================  ====================  ================  ===========
+
+All drivers are the ``_ASAP7_75t_L`` buffers and inverters of the corner, set
+with ``set_driving_cell``. The budget file's loads are 4 fF, and 8 fF on
+``code_credit`` and the AHB outputs. ``own_driver`` is the block's own
+constraints' port drivers and loads. The calibration never sees a
+``BUFx2``, nor twice the loads.
 
 * A setup or hold arc holds the data path from the pin to the register, the
   register's setup or hold time and the derates, with the capture clock's
-  insertion delay subtracted. One scalar value serves every input slew.
-* Each output has two clock-to-output arcs over the output load. The first,
-  from the late path, times setup. The second, marked ``sdf_cond : "early"``,
-  holds the earliest change and times hold. OpenSTA keeps both and takes the
-  larger for setup and the smaller for hold. A timer that merges arcs of the
-  same kind without a ``when`` condition must be given the early arcs for its
-  hold analysis.
+  insertion delay subtracted. Its tables go over the transition at the pin
+  (``constrained_pin_transition``) and at the clock pin
+  (``related_pin_transition``). The index is the model's own transition at
+  each point, so it differs from pin to pin with the pin's capacitance.
+* Each output has two clock-to-output arcs over the clock pin's transition
+  and the output load. The first, from the late path, times setup. The
+  second, marked ``sdf_cond : "early"``, holds the earliest change and times
+  hold. OpenSTA keeps both and takes the larger for setup and the smaller for
+  hold. A timer that merges arcs of the same kind without a ``when``
+  condition must be given the early arcs for its hold analysis.
 * ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk`` and
-  ``fabric_clk`` give the insertion delay over all clock sinks.
+  ``fabric_clk`` give the insertion delay over all clock sinks with an ideal
+  clock edge.
 * No arc includes the clock uncertainty or any port delay.
 * ``gemv_slice_CORNER.lib`` is the ``func`` model, with ``scan_en`` held at 0.
   ``scan_en`` has no arc, and neither has ``ahb_htrans[0]``, which the slave
@@ -249,38 +283,125 @@ less 1 ps. The header of each model says what was moved and by how much.
   shift, against the shift budget file's 10 ns clocks, so the same pins as in
   the ``func`` model have arcs.
 
-The calibration is exact at the budgets' operating point, which is an ideal
-input edge and the loads of the budget file (4 fF, 8 fF on ``code_credit`` and
-the AHB outputs). At another input slew or output load the arcs keep the
-shape of ``write_timing_model``'s tables. Time the models with propagated
-clocks. With ideal clocks OpenSTA takes the insertion delay out of the arcs
-again (the macro clock tree delay in its reports).
+The data drivers and the output loads are timed together, and the clock
+drivers apart from them, since they act on separate paths. The table entry at
+a data driver and a clock driver adds the two shifts. The tables hold the
+block behind a driving cell, wire and all, so time the models with a driving
+cell on every input (``set_driving_cell``) and with propagated clocks. With
+ideal clocks OpenSTA takes the insertion delay out of the arcs again (the
+macro clock tree delay in its reports).
 
 The model against the block
 ---------------------------
 
 ``make handoff`` times every model under its own budget file, in a wrapper
-that has the block's ports (``flow/model_ports.tcl``), and compares it port by
-port with the block, timed in the same session as the raw model without the
-driving cell (``scripts/model_ports.py``, which writes ``ports_CORNER.txt``).
-``make check-views`` does the same again. At every port, corner and mode the
-model's setup and hold slack lies between the block's and 15 ps below it.
-The tables give the block's worst port of each budget line, with the slack
-that the model and the block read there. They are written by
-``scripts/port_tables.py`` from the ports files of the release 1.1 views.
-Sign-off's own figures include the driving cell and are lower on the inputs.
+that has the block's ports (``flow/model_ports.tcl``), at every point of the
+table above, and compares it port by port with the block at the same point
+(``scripts/model_ports.py``). It writes ``window.txt``, with the least and the
+most model-less-block slack of the inputs and the outputs, for setup and for
+hold, at every corner, mode and point, and ``ports_CORNER.txt`` at the budget
+point. ``make check-views`` does the same again. At every port, corner, mode
+and point the model's setup and hold slack must lie between the block's and
+15 ps below it. The block is timed under the budget file rather than its own
+constraints, since its own constraints count the budgets from a reference
+register, whose clock moves with the driver of the clock pin. At the budget
+point both read the same slack within 0.03 ps in a trial at SS in ``func``.
 
-Before the calibration, at SS in ``func``, the raw models read up to 31.5 ps
+The table gives the least and the most model-less-block slack over the
+ports at the three points of the check, from ``make handoff`` on the release
+1.1 layout with this guide's scripts. Every entry lies between -15 and 0 ps.
+The calibration's own points lie in the same range.
+
+.. table:: Model less block slack at the three points, this guide's models (ps)
+
+   ======  =====  ===============  ============  ============  ============  ============
+   Corner  Mode   Point            In setup      In hold       Out setup     Out hold
+   ======  =====  ===============  ============  ============  ============  ============
+   SS      func   ``budget``       -2.0 to -2.0  -2.0 to -2.0  -2.7 to -1.7  -2.5 to -1.8
+   SS      func   ``own_driver``   -3.6 to -2.0  -4.9 to -2.0  -2.7 to -1.7  -2.5 to -1.8
+   SS      func   ``weak_driver``  -3.8 to -1.7  -2.4 to -0.7  -2.2 to -1.1  -3.1 to -1.8
+   SS      shift  ``budget``       -2.0 to -2.0  -2.0 to -2.0  -2.7 to -1.7  -2.5 to -1.8
+   SS      shift  ``own_driver``   -3.6 to -2.0  -4.9 to -2.0  -2.7 to -1.7  -2.5 to -1.8
+   SS      shift  ``weak_driver``  -3.8 to -1.7  -2.4 to -0.7  -2.2 to -1.1  -3.1 to -1.8
+   TT      func   ``budget``       -2.0 to -2.0  -2.0 to -2.0  -2.2 to -1.9  -2.1 to -2.0
+   TT      func   ``own_driver``   -2.6 to -2.0  -3.7 to -2.0  -2.2 to -1.9  -2.3 to -2.0
+   TT      func   ``weak_driver``  -2.5 to -1.9  -2.6 to -1.7  -2.3 to -1.7  -2.3 to -1.8
+   TT      shift  ``budget``       -2.0 to -2.0  -2.0 to -2.0  -2.2 to -1.9  -2.1 to -2.0
+   TT      shift  ``own_driver``   -2.6 to -2.0  -3.7 to -2.0  -2.2 to -1.9  -2.3 to -2.0
+   TT      shift  ``weak_driver``  -2.5 to -1.9  -2.6 to -1.7  -2.3 to -1.7  -2.3 to -1.8
+   FF      func   ``budget``       -2.0 to -2.0  -2.0 to -2.0  -2.1 to -1.9  -2.2 to -1.9
+   FF      func   ``own_driver``   -2.3 to -2.0  -3.0 to -2.0  -2.1 to -1.9  -2.4 to -1.9
+   FF      func   ``weak_driver``  -2.1 to -1.7  -2.6 to -2.0  -2.6 to -1.8  -2.3 to -1.4
+   FF      shift  ``budget``       -2.0 to -2.0  -2.0 to -2.0  -2.1 to -1.9  -2.2 to -1.9
+   FF      shift  ``own_driver``   -2.3 to -2.0  -3.0 to -2.0  -2.1 to -1.9  -2.4 to -1.9
+   FF      shift  ``weak_driver``  -2.1 to -1.6  -2.6 to -2.0  -2.6 to -1.8  -2.3 to -1.4
+   ======  =====  ===============  ============  ============  ============  ============
+
+In a trial with a guard of 1 ps, at SS with ``BUFx2`` drivers, the model read
+0.67 ps more hold slack than the block on ``scan_in[6]``, between the
+``BUFx3`` and ``INVx1`` points of its table, so the guard is now 2 ps.
+
+The release 1.1 models, each arc one shift made at the budget point, read
+as follows at the same points against the same block timing. They read up
+to 15.7 ps more hold slack than the block on the inputs and 15.0 ps more
+setup slack on the outputs with ``BUFx2`` drivers at SS, and up to 3.7 ps
+more even at the budget point in ``shift``, where their block was timed
+under its own constraints rather than the budget file.
+
+.. table:: Model less block slack at the three points, release 1.1 models (ps)
+
+   ======  =====  ===============  ============  =============  =============  =============
+   Corner  Mode   Point            In setup      In hold        Out setup      Out hold
+   ======  =====  ===============  ============  =============  =============  =============
+   SS      func   ``budget``       -1.0 to -1.0  -1.0 to -1.0   -1.0 to -1.0   -1.0 to -1.0
+   SS      func   ``own_driver``   -3.3 to +3.8  +0.2 to +7.0   +4.9 to +5.5   -5.1 to -4.6
+   SS      func   ``weak_driver``  -7.6 to +5.0  +1.1 to +13.7  +8.3 to +15.0  -10.1 to -5.9
+   SS      shift  ``budget``       -1.0 to +3.7  -1.0 to +1.0   -5.7 to -1.0   -3.0 to -1.0
+   SS      shift  ``own_driver``   -2.8 to +7.5  +0.2 to +9.0   +0.9 to +4.9   -6.6 to -5.1
+   SS      shift  ``weak_driver``  -4.9 to +8.2  +1.1 to +15.7  +6.8 to +10.9  -12.1 to -5.9
+   TT      func   ``budget``       -1.0 to -1.0  -1.0 to -1.0   -1.0 to -1.0   -1.0 to -1.0
+   TT      func   ``own_driver``   -1.8 to +2.1  -1.3 to +3.5   +0.9 to +2.5   -3.4 to -1.2
+   TT      func   ``weak_driver``  -2.8 to +3.1  +0.3 to +6.5   +4.0 to +7.0   -5.7 to -2.2
+   TT      shift  ``budget``       -1.0 to +1.1  -1.0 to +1.6   -3.1 to -1.0   -3.6 to -1.0
+   TT      shift  ``own_driver``   -1.8 to +3.7  -0.4 to +6.1   -1.2 to +2.5   -3.8 to -3.4
+   TT      shift  ``weak_driver``  -2.8 to +5.2  +0.3 to +9.2   +1.9 to +7.0   -7.2 to -3.8
+   FF      func   ``budget``       -1.0 to -1.0  -1.0 to -1.0   -1.0 to -1.0   -1.0 to -1.0
+   FF      func   ``own_driver``   -1.3 to +1.8  -2.4 to +1.3   -0.9 to +1.2   -2.4 to -0.1
+   FF      func   ``weak_driver``  -1.7 to +2.0  -1.0 to +2.8   +0.3 to +5.2   -5.1 to +0.1
+   FF      shift  ``budget``       -1.0 to -0.3  -1.0 to +1.3   -1.7 to -1.0   -3.3 to -1.0
+   FF      shift  ``own_driver``   -1.2 to +2.5  -0.6 to +3.6   -1.5 to +1.2   -2.4 to -2.4
+   FF      shift  ``weak_driver``  -1.7 to +2.7  -0.2 to +5.1   -0.4 to +5.2   -5.1 to -2.2
+   ======  =====  ===============  ============  =============  =============  =============
+
+The models hold the window within the drivers and loads that the calibration
+covers, and you must stay inside them:
+
+* every input driven by a cell (``set_driving_cell``) no weaker than
+  ``INVxp67_ASAP7_75t_L`` and no stronger than ``BUFx12f_ASAP7_75t_L``, or an
+  ideal edge. The transitions at the pins that this gives are in the header
+  of each model (at SS, 6.5 to 269.8 ps on the data inputs and 10.1 to
+  225.7 ps on the clocks). A transition set with
+  ``set_input_transition`` alone and not 0 was not checked.
+* output loads from 1.44 fF to 92.16 fF.
+* the window was shown at the three points of the check and at the
+  calibration's own points. Elsewhere in that range the tables interpolate
+  between them, and outside it OpenSTA extrapolates, which nothing checks.
+
+In release 1.1 each arc was one shift, made at the budget point alone. Before
+that calibration, at SS in ``func``, the raw models read up to 31.5 ps
 more setup slack than the block on the data ports (``ahb_haddr[4]``), up to
 63.9 ps more hold slack on the outputs (``act_ready``) and up to 24.6 ps more
 on the inputs (``scan_in[3]``). At TT the largest excess was 22.4, 45.1 and
 19.0 ps, and at FF 21.2, 34.6 and 15.8 ps. ``core_rst_n``, bounded by a
 ``set_max_delay`` that ignores the clock latency, read 259.0 ps too much, and
 ``fabric_rst_n`` 57.4 ps. On the AHB outputs the raw models read up to
-12.8 ps less setup slack than the block. Each arc's shift is the difference at
-its port, so all of these now read the block's slack less 1 ps. A timer that
-keeps only one of two clock-to-output arcs without a ``when`` condition loses
-the early arc, and with it up to 65 ps of output hold at SS.
+12.8 ps less setup slack than the block. After it, every port read the
+block's slack less 1 ps at the budget point, as the tables below give for the
+block's worst port of each budget line. They are written by
+``scripts/port_tables.py`` from the ports files of the release 1.1 views.
+Sign-off's own figures include the driving cell and are lower on the inputs.
+A timer that keeps only one of two clock-to-output arcs without a ``when``
+condition loses the early arc, and with it up to 65 ps of output hold at SS.
 
 .. table:: Slack at SS, model and block, release 1.1 (ps)
 

@@ -377,9 +377,11 @@ when its input is missing.
    * - ``scripts/model_ports.py`` and ``scripts/check_views.py``
        (``make check-views``)
      - every timing model, timed again under its budget file, reads at every
-       port, corner and mode a setup and hold slack between the block's own
-       and 15 ps below it; the LEF, netlist, models, SPEF and SDC agree in
-       ports, outline, layers and origin
+       port, corner, mode and operating point (budget, the block's own
+       drivers, ``BUFx2`` with twice the loads, and the calibration's points)
+       a setup and hold slack between the block's own and 15 ps below it; the
+       LEF, netlist, models, SPEF and SDC agree in ports, outline, layers and
+       origin
      - a model with the setup arc of ``act_valid`` lowered by 20 ps, and an
        abstract without the pin ``act_valid``
    * - ``scripts/clock_tree.tcl`` (``make clock-report``)

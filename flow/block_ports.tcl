@@ -57,9 +57,11 @@ foreach point $points {
   # Read the parasitics again when the port loads change. OpenSTA keeps the
   # output nets' reduced parasitics from the first loads, and with set_load
   # alone it reads the same slack at 1.44 fF as at 4 fF, and drops the wire
-  # at 11.52 fF.
+  # at 11.52 fF. The new parasitics make the next search a first one again.
   if {[view_point_loads $point] ne $loads} {
     read_spef $view_dir/gemv_slice_$corner.spef
+    settle_port_slacks
+    set_view_point $point $budget_sdc $own_sdc
     set loads [view_point_loads $point]
   }
   set name [expr {$point eq "budget" ? "" : "_$point"}]

@@ -24,6 +24,20 @@ proc write_port_slacks {path} {
   close $sink
 }
 
+# Write the transition (ps) at every input, clocks included, one row a bit:
+# port, rise, fall. The model session writes it for the calibration's index.
+proc write_port_slews {path} {
+  set sink [open $path w]
+  foreach port [lsort [lmap object [all_inputs] {get_full_name $object}]] {
+    set row [list $port]
+    foreach property {slew_max_rise slew_max_fall} {
+      lappend row [format %.3f [get_property [get_ports $port] $property]]
+    }
+    puts $sink [join $row "\t"]
+  }
+  close $sink
+}
+
 # Time once, then set every input's transition again. On the first search
 # OpenSTA gives an input that reaches no check a slack (0 on scan_en, -963.6 ps
 # on ahb_htrans[0] at SS), and after any change of the inputs it gives INF.

@@ -6,7 +6,7 @@ import pathlib
 import re
 import sys
 
-from calibrate_model import CalibrationError, read_index
+from calibrate_model import CalibrationError, calibration_points, read_index
 
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 MODES = ("func", "shift")
@@ -23,12 +23,11 @@ class PortError(Exception):
 
 def view_points(path):
     """The calibration's points, then the points that it never used."""
-    slews, _ = read_index(path)
+    _, loads = read_index(path)
     checks = re.search(r"^set view_checks \{([^}]*)\}$", path.read_text(), re.M)
     if not checks or checks.group(1).split()[0] != "budget":
         raise CalibrationError(f"{path}: no view_checks that start at the budget point")
-    return (["budget"] + [f"data_{index}" for index in range(len(slews))]
-            + [f"clock_{index}" for index in range(1, len(slews))] + checks.group(1).split()[1:])
+    return calibration_points(len(loads)) + checks.group(1).split()[1:]
 
 
 def read_table(path, fields):

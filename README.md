@@ -177,8 +177,8 @@ database.
 | `make place` | synthesis, floorplan, grid and placement in `build/flow/` |
 | `make final` | clock tree, global and detailed routing, and the final database and GDS |
 | `make eco` | the ECO stage: extraction, setup sizing to 30 ps, hold repair at 6 ps, and every signal net routed again in a fresh session (variant `cpc4_eco`, the layout that sign-off reads) |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF in `func` and `shift`, each calibrated to the block, SPEF, netlist and top-level SDC in `build/handoff/cpc4/`, then `make model-ports` |
-| `make model-ports` | times every model under its budget SDC and compares it with the block port by port (`ports_CORNER.txt`), failing outside 0 to 15 ps below the block |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF in `func` and `shift`, each calibrated to the block over the port drivers and loads of `flow/view_points.tcl`, SPEF, netlist and top-level SDC in `build/handoff/cpc4/`, then `make model-ports` |
+| `make model-ports` | times every model under its budget SDC at every operating point of `flow/view_points.tcl` and compares it with the block port by port (`ports_CORNER.txt`, `window.txt`), failing outside 0 to 15 ps below the block |
 | `make signoff` | everything above, then `signoff run` with every check, the four-state check, the scan shift simulation, the Vt count, the floorplan check, the clock-tree report and the view check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make clock-report` | insertion delay and skew of each clock by sink group, at each corner and mode |
 | `make check-views` | `make model-ports`, then reads the hand-off views back and compares their outlines and pins |
