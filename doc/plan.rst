@@ -569,10 +569,20 @@ replace the plain flops after the floorplan, and the chains are stitched after
 global placement. Each core chain takes one strip of the core by x. Within it
 the flops of each clock gate form a group, and the groups go in order of
 expected clock arrival, latest first: the gated groups, then the ungated
-flops, then the port registers. A shift step then never goes from an early
-clock into a later one, which would meet the difference as a hold miss. No
-chain ends on the first stage of a synchronizer. The RTL ties ``scan_out`` to 0, and scan insertion replaces the
+flops, then the port registers. No chain ends on the first stage of a
+synchronizer. The RTL ties ``scan_out`` to 0, and scan insertion replaces the
 ties.
+
+Once the clock tree is built, and before any hold repair, each chain is put
+in order again on the tree (``flow/scan_restitch.tcl``). A chain keeps its
+flops, its first and last flop, its ports and its port registers at the end.
+Its other flops go leaf by leaf, the leaves latest first by their clock
+arrival at FF in bands of 5 ps and nearest first within a band, and the flops
+of a leaf nearest first. A shift step then stays on one leaf where it can, and
+a step between leaves never goes to a leaf clocked more than one band later,
+which would meet the difference as a hold miss. On the release 1.1
+placement this took the steps across leaves from 4,284 to 1,879 and the
+length of all steps from 47.8 to 43.7 mm (``scripts/scan_steps.tcl``).
 
 Clock gating
 ============
@@ -694,26 +704,41 @@ and within 27.6 ps of the mean as sign-off reads it. The register skew
 is still paid in hold cells (8,187 in release 1.1, most of them on scan steps
 under the 18 ps repair margin at global route).
 
-Hold is closed in three steps. The scan chains are stitched with the latest
-clock groups first and the port registers last (``flow/scan_stitch.tcl``), so
-that no scan step goes from the early port-register leaves into a gated
-subtree. The repair at global route takes two margins: 10 ps on scan steps
-(the SI pins) and 18 ps on every other endpoint. Extraction after detailed
-routing read hold worse than the global-route estimate, on 99% of the
-endpoints that the repair left within 7 ps of its margin at FF, by at most
-3.3 ps on scan steps, 9.0 ps on data pins and 11.4 ps on memory pins, and
-each class takes the ECO's 6 ps above its gap. The repair runs twice, first
-with the scan steps excepted from hold, then on every endpoint at the scan
-margin (``flow/grt_setup.tcl``). Release 1.1 was built with 18 ps on every
-endpoint. Last,
-the ``eco`` stage (``flow/eco_reroute.tcl``) extracts the routed block, sizes
-up the cells of the setup paths under 30 ps at SS, adds delay cells at a 6 ps
-margin at the slow and the fast corner, and routes every signal net again
-from its guides in a fresh session. In release 1.0.1
-the delay cells came in the detailed routing session, whose second routing
-pass wrote wiring with thousands of spacing and minimum-area errors that it
-did not report, so the ``eco`` stage threw that wiring away. The routing
-stage now ends after detailed routing.
+Hold is closed in four steps, each at its cause.
+
+* The scan chains are put in order again on the built tree, leaf by leaf
+  (section Scan), so that a shift step stays on one clock leaf where it can.
+* The tree stage repairs setup only. Its estimates, placement wires and port
+  budgets counted from a tree without wires, read hold too pessimistic: a
+  repair there took 4,416 delay cells on the release 1.1 placement.
+* Global route repairs hold after reading the constraints again on its own
+  estimate, so that the port budgets count from the register nearest the
+  mean arrival of the tree with its wires (``flow/grt_setup.tcl``). It takes
+  two margins: 10 ps on scan steps (the SI pins) and 18 ps on every other
+  endpoint. Extraction after detailed routing read hold worse than the
+  global-route estimate, on 99% of the endpoints that the repair left within
+  7 ps of its margin at FF, by at most 3.3 ps on scan steps, 9.0 ps on data
+  pins and 11.4 ps on memory pins, and each class takes the ECO's 6 ps above
+  its gap. The resizer walks a failing path from its start point and puts the
+  delay on the first driver whose failing loads have the setup slack for it,
+  which is often a register output that long paths share. Each repair
+  therefore runs first with every net held but those into an endpoint
+  (``flow/hold_repair.tcl``): the nets that load only endpoints, then every
+  net that loads an endpoint, then every net. The delay cells
+  (``HB1xp67`` to ``HB4xp67``) are freed for the repair, as they were at the
+  tree stage. Release 1.1 strung ``BUFx2`` cells here, 4,265 of them.
+* The ``eco`` stage (``flow/eco_reroute.tcl``) extracts the routed block and
+  reads the constraints again on that extraction, sizes up the cells of the
+  setup paths under 30 ps at SS, takes out every hold cell that reaches more
+  than one endpoint on a path within 80 ps of setup, and mends hold at a 6 ps
+  margin at the slow and the fast corner, with a 40 ps setup margin that keeps
+  the new delay off shared logic. It then routes every signal net again from
+  its guides in a fresh session.
+
+In release 1.0.1 the delay cells came in the detailed routing session, whose
+second routing pass wrote wiring with thousands of spacing and minimum-area
+errors that it did not report, so the ``eco`` stage threw that wiring away.
+The routing stage now ends after detailed routing.
 
 Power grid
 ==========

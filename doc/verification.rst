@@ -367,7 +367,9 @@ when its input is missing.
      - a netlist with the scan input of one flop in chain 3 cut
    * - ``scripts/check_floorplan.tcl`` (in ``make ci-flow``)
      - outline, utilization, keep-outs, pin sides, macro orientation, routing
-       layers, supplies and chains
+       layers, supplies and chains. ``make signoff`` runs it on the placed
+       database and again on the tree stage's, whose chains are the
+       restitched ones, with the utilization reported but not judged
      - a database with activation buffer macro 1 flipped
    * - ``scripts/count_vt.tcl`` (``make count-vt``)
      - the SLVT share against the specification's 35%. The release
@@ -389,6 +391,20 @@ when its input is missing.
        by sink group, at each corner and mode
      - a leaf buffer whose loads were moved to its input net; the gated
        subtrees in RVT, against a register skew limit of 120 ps
+   * - ``scripts/scan_steps.tcl`` (``make hold-cells``)
+     - walks every chain of a layout from ``scan_in`` to ``scan_out`` and
+       gives its steps across clock leaves, their length and the hold cells
+       on them
+     - the floorplan database, whose chains are not yet stitched
+   * - ``scripts/hold_buffers.tcl`` (``make hold-cells``)
+     - counts the hold cells of a layout by the class of pin that they
+       protect
+     - a missing database
+   * - ``scripts/setup_path_holds.tcl`` (``make setup-path-holds``)
+     - no hold cell on the 100 worst setup paths at SS in ``func`` reaches
+       more than one endpoint, that is, sits ahead of a branch point
+     - the release 1.1 layout, where 15 such cells sit on those paths, one of
+       them on nine of the ten worst
 
 ``make ci`` runs the model's self-check, the table check, the four-state check,
 the Yosys proofs (``make proofs``), ``signoff run --only

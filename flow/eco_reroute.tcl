@@ -1,9 +1,10 @@
 # Hold ECO and routing again on the routed database
 
 # Reads the final database of the base variant (copied as 6_eco_in.odb),
-# extracts it with the kit's rules into each corner, sizes up the few cells on
-# the worst setup paths and mends any hold miss left with delay cells, which
-# alone move, and routes every signal net again from its
+# extracts it with the kit's rules into each corner, takes out the hold cells
+# that sit ahead of a branch point on a near-critical path, sizes up the few
+# cells on the worst setup paths and mends any hold miss left with delay cells,
+# which alone move, and routes every signal net again from its
 # guides in a fresh session. A second detailed routing pass in the routing
 # stage's own session once reported no violation, but the database that it wrote
 # held thousands of spacing, minimum-area and via enclosure errors that
@@ -56,6 +57,82 @@ report_hold before
 # Free the hold delay cells, as at the clock tree stage
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 
+# Endpoints that an output pin reaches through logic, counted up to a limit
+proc reached_endpoints {iterm limit} {
+  set found 0
+  set seen {}
+  set nets [list [$iterm getNet]]
+  while {[llength $nets] && $found < $limit} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        incr found
+      }
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set master [[$load getInst] getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        incr found
+        continue
+      }
+      foreach output [[$load getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Hold cells (hold<N>) that reach more than one endpoint and whose output has
+# less than the given setup slack, in ps
+proc branch_holds {setup_limit} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    set output {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    set slack [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max]
+    if {$slack eq "" || $slack >= $setup_limit} {
+      continue
+    }
+    if {[reached_endpoints $output 2] > 1} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Take out the hold cells that sit ahead of a branch point on a path within
+# 80 ps of setup. The repair at global route put them on the first driver of a
+# short path whose failing loads had the setup slack for them, often a
+# register output that long paths to other endpoints share. Their endpoints
+# are mended below with a 40 ps setup margin, which keeps the new delay off
+# such shared logic, and a last pass without that margin mends what it left.
+# This comes before incremental global routing, which stops (GRT-0703) when a
+# routed net loses a cell inside it. Started after it, global routing finds
+# that the guides of those nets miss their new pins (GRT-0304) and routes them
+# again with the nets of the new cells.
+set shared [lmap inst [branch_holds 80] {$inst getName}]
+if {[llength $shared]} {
+  remove_buffers {*}$shared
+}
+puts "ECO: [llength $shared] hold cells ahead of branch points removed, [llength [branch_holds 80]] left"
+
 # Hold every placed cell in place, so that legalisation moves only new and
 # resized cells
 set before [dict create]
@@ -78,8 +155,10 @@ global_route -start_incremental
 # endpoints came out of detailed routing between +22 and +25 ps at SS, and
 # sizing ten cells on their paths gave +27.9 ps on the same extraction.
 repair_timing -setup -setup_margin 30 -skip_pin_swap -verbose
+
 source $::env(FLOW_DIR)/hold_repair.tcl
-repair_hold_at_endpoints $margin
+repair_hold_at_endpoints $margin -setup_margin 40
+repair_timing -hold -hold_margin $margin -verbose
 
 # Free the resized cells, which may now overlap their neighbours
 set resized 0

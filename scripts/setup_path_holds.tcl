@@ -34,7 +34,7 @@ set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# Endpoints that an output reaches through logic, counted up to a limit
+# Endpoints that an output pin reaches through logic, counted up to a limit
 proc reached_endpoints {iterm limit} {
   set found 0
   set seen {}
