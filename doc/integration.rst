@@ -8,10 +8,10 @@ on its four edges, join your grid to its M9 straps and time it from the views
 that ``make handoff`` writes. What each port does is given in the
 Markaryd-GEMV interface specification.
 
-The figures in this guide come from the release 1.1 run: one ``make
+The figures in this guide come from the release 1.2 run: one ``make
 signoff`` from an empty ``build/`` in a clean checkout, whose views ``make
 handoff`` wrote, judged by ``signoff run --release`` (runs folder, record
-Release 1.1). The die is
+Release 1.2). The die is
 249.48 um wide and 166.32 um tall (41,493 um2).
 
 Views
@@ -152,17 +152,17 @@ is the spread from the earliest register to the latest. Memory clock pins and
 clock gates are left out. ``make handoff`` prints the figures, and the files
 ``clocks_CORNER.txt`` hold them.
 
-.. table:: Clock insertion delay (ps), release 1.1 run
+.. table:: Clock insertion delay (ps), release 1.2 run
 
    ==============  ======  =====  ========  ======  =====
    Clock           Corner  Mean   Earliest  Latest  Skew
    ==============  ======  =====  ========  ======  =====
-   ``core_clk``    SS      286.6  246.2     332.7    86.5
-   ``core_clk``    TT      220.1  187.9     256.0    68.1
-   ``core_clk``    FF      182.2  154.1     214.7    60.6
-   ``fabric_clk``  SS       58.8   57.5      60.2     2.7
-   ``fabric_clk``  TT       44.6   43.5      45.9     2.4
-   ``fabric_clk``  FF       36.5   35.4      37.8     2.4
+   ``core_clk``    SS      286.3  246.4     330.2    83.8
+   ``core_clk``    TT      220.5  187.5     255.1    67.6
+   ``core_clk``    FF      182.9  153.0     216.6    63.6
+   ``fabric_clk``  SS       57.5   55.8      59.9     4.1
+   ``fabric_clk``  TT       43.7   42.3      45.7     3.4
+   ``fabric_clk``  FF       35.8   34.5      37.6     3.1
    ==============  ======  =====  ========  ======  =====
 
 .. image:: ../runs/clock_tree.png
@@ -178,7 +178,7 @@ registers behind the ports are balanced to within 5% of the period of the
 mean (47 ps for ``core_clk``). Clock your own registers on the block's links
 at about the block's mean insertion delay after the block's clock pin. The
 port budgets then hold as stated below, and the long hold arcs of the model
-(up to 242 ps at SS) are met by the clock arrival itself.
+(up to 286 ps at SS in the tables) are met by the clock arrival itself.
 
 Port budgets
 ============
@@ -210,8 +210,8 @@ clock edge at the block's clock pin, which is what you see of the block. The
 insertion delay of the register that the block's own constraints count from
 is added to each input delay and taken from each output delay, late for
 ``-max`` and early for ``-min``. At SS, for instance, ``act_valid`` must arrive
-within 686.2 ps of the ``core_clk`` edge at the block's pin (376 ps and a late
-arrival of 310.2 ps) and must not change before 263.1 ps. The derates,
+within 684.9 ps of the ``core_clk`` edge at the block's pin (376 ps and a late
+arrival of 308.9 ps) and must not change before 263.7 ps. The derates,
 the memories' included, and the driving cell are left out of these files,
 since the models have the derates folded into their arcs and your cells drive
 the pins.
@@ -308,8 +308,8 @@ register, whose clock moves with the driver of the clock pin. At the budget
 point both read the same slack within 0.03 ps in a trial at SS in ``func``.
 
 The table gives the least and the most model-less-block slack over the
-ports at the three points of the check, from ``make handoff`` on the release
-1.1 layout with this guide's scripts. Every entry lies between -15 and 0 ps.
+ports at the three points of the check, from ``make handoff`` in the release
+1.2 run. Every entry lies between -15 and 0 ps.
 The calibration's own points lie in the same range.
 
 .. table:: Model less block slack at the three points, this guide's models (ps)
@@ -317,24 +317,24 @@ The calibration's own points lie in the same range.
    ======  =====  ===============  ============  ============  ============  ============
    Corner  Mode   Point            In setup      In hold       Out setup     Out hold
    ======  =====  ===============  ============  ============  ============  ============
-   SS      func   ``budget``       -2.0 to -2.0  -2.0 to -2.0  -2.7 to -1.7  -2.5 to -1.8
-   SS      func   ``own_driver``   -3.6 to -2.0  -4.9 to -2.0  -2.7 to -1.7  -2.5 to -1.8
-   SS      func   ``weak_driver``  -3.8 to -1.7  -2.4 to -0.7  -2.2 to -1.1  -3.1 to -1.8
-   SS      shift  ``budget``       -2.0 to -2.0  -2.0 to -2.0  -2.7 to -1.7  -2.5 to -1.8
-   SS      shift  ``own_driver``   -3.6 to -2.0  -4.9 to -2.0  -2.7 to -1.7  -2.5 to -1.8
-   SS      shift  ``weak_driver``  -3.8 to -1.7  -2.4 to -0.7  -2.2 to -1.1  -3.1 to -1.8
-   TT      func   ``budget``       -2.0 to -2.0  -2.0 to -2.0  -2.2 to -1.9  -2.1 to -2.0
-   TT      func   ``own_driver``   -2.6 to -2.0  -3.7 to -2.0  -2.2 to -1.9  -2.3 to -2.0
-   TT      func   ``weak_driver``  -2.5 to -1.9  -2.6 to -1.7  -2.3 to -1.7  -2.3 to -1.8
-   TT      shift  ``budget``       -2.0 to -2.0  -2.0 to -2.0  -2.2 to -1.9  -2.1 to -2.0
-   TT      shift  ``own_driver``   -2.6 to -2.0  -3.7 to -2.0  -2.2 to -1.9  -2.3 to -2.0
-   TT      shift  ``weak_driver``  -2.5 to -1.9  -2.6 to -1.7  -2.3 to -1.7  -2.3 to -1.8
-   FF      func   ``budget``       -2.0 to -2.0  -2.0 to -2.0  -2.1 to -1.9  -2.2 to -1.9
-   FF      func   ``own_driver``   -2.3 to -2.0  -3.0 to -2.0  -2.1 to -1.9  -2.4 to -1.9
-   FF      func   ``weak_driver``  -2.1 to -1.7  -2.6 to -2.0  -2.6 to -1.8  -2.3 to -1.4
-   FF      shift  ``budget``       -2.0 to -2.0  -2.0 to -2.0  -2.1 to -1.9  -2.2 to -1.9
-   FF      shift  ``own_driver``   -2.3 to -2.0  -3.0 to -2.0  -2.1 to -1.9  -2.4 to -1.9
-   FF      shift  ``weak_driver``  -2.1 to -1.6  -2.6 to -2.0  -2.6 to -1.8  -2.3 to -1.4
+   SS      func   ``budget``       -2.0 to -2.0  -2.0 to -2.0  -2.8 to -1.7  -2.5 to -1.7
+   SS      func   ``own_driver``   -3.4 to -2.0  -4.4 to -2.0  -2.8 to -1.7  -2.5 to -1.7
+   SS      func   ``weak_driver``  -3.8 to -1.8  -2.4 to -0.8  -2.0 to -1.1  -2.8 to -1.9
+   SS      shift  ``budget``       -2.0 to -2.0  -2.0 to -2.0  -2.8 to -1.7  -2.5 to -1.7
+   SS      shift  ``own_driver``   -3.5 to -2.0  -4.4 to -2.0  -2.7 to -1.7  -2.5 to -1.7
+   SS      shift  ``weak_driver``  -3.8 to -1.8  -2.4 to -0.8  -2.0 to -1.1  -2.8 to -1.9
+   TT      func   ``budget``       -2.0 to -2.0  -2.0 to -2.0  -2.2 to -1.9  -2.1 to -1.9
+   TT      func   ``own_driver``   -2.4 to -2.0  -3.6 to -2.0  -2.2 to -1.9  -2.1 to -1.9
+   TT      func   ``weak_driver``  -2.4 to -1.7  -2.6 to -1.3  -2.3 to -1.7  -2.3 to -1.7
+   TT      shift  ``budget``       -2.0 to -2.0  -2.0 to -2.0  -2.2 to -1.9  -2.1 to -1.9
+   TT      shift  ``own_driver``   -2.4 to -2.0  -3.6 to -2.0  -2.2 to -1.9  -2.1 to -1.9
+   TT      shift  ``weak_driver``  -2.4 to -1.7  -2.6 to -1.3  -2.3 to -1.7  -2.3 to -1.7
+   FF      func   ``budget``       -2.0 to -2.0  -2.0 to -2.0  -2.2 to -1.9  -2.2 to -1.9
+   FF      func   ``own_driver``   -2.3 to -2.0  -3.0 to -2.0  -2.2 to -1.9  -2.4 to -1.9
+   FF      func   ``weak_driver``  -2.3 to -1.6  -2.6 to -1.8  -2.6 to -1.7  -2.3 to -1.4
+   FF      shift  ``budget``       -2.0 to -2.0  -2.0 to -2.0  -2.2 to -1.9  -2.2 to -1.9
+   FF      shift  ``own_driver``   -2.3 to -2.0  -3.0 to -2.0  -2.2 to -1.9  -2.4 to -1.9
+   FF      shift  ``weak_driver``  -2.3 to -1.6  -2.6 to -1.8  -2.6 to -1.7  -2.3 to -1.4
    ======  =====  ===============  ============  ============  ============  ============
 
 In a trial with a guard of 1 ps, at SS with ``BUFx2`` drivers, the model read
@@ -398,114 +398,114 @@ on the inputs (``scan_in[3]``). At TT the largest excess was 22.4, 45.1 and
 12.8 ps less setup slack than the block. After it, every port read the
 block's slack less 1 ps at the budget point, as the tables below give for the
 block's worst port of each budget line. They are written by
-``scripts/port_tables.py`` from the ports files of the release 1.1 views.
+``scripts/port_tables.py`` from the ports files of the release 1.2 views.
 Sign-off's own figures include the driving cell and are lower on the inputs.
 A timer that keeps only one of two clock-to-output arcs without a ``when``
 condition loses the early arc, and with it up to 65 ps of output hold at SS.
 
-.. table:: Slack at SS, model and block, release 1.1 (ps)
+.. table:: Slack at SS, model and block, release 1.2 (ps)
+
+   =====  ===================  ======  =================  ======  ======  ==================  =====  =====
+   Mode   Interface            Budget  Setup port         Model   Block   Hold port           Model  Block
+   =====  ===================  ======  =================  ======  ======  ==================  =====  =====
+   func   activation in        376     ``act_valid``      124.0   126.0   ``act_data[230]``   31.2   33.2
+   func   activation out       376     ``act_ready``      241.2   243.2   ``act_ready``       250.1  252.2
+   func   pass-through in      470     ``pt_in[351]``     175.4   177.4   ``pt_in[208]``      41.5   43.5
+   func   pass-through out     470     ``pt_out[427]``    232.8   234.8   ``pt_out[467]``     66.2   68.2
+   func   code in              470     ``code_data[5]``   176.2   178.2   ``code_data[127]``  45.7   47.7
+   func   code out             470     ``code_credit``    223.8   225.8   ``code_credit``     180.1  182.1
+   func   result in            376     ``res_ready``      44.5    46.5    ``res_ready``       50.9   52.9
+   func   result out           376     ``res_data[9]``    350.5   352.5   ``res_data[37]``    80.2   82.2
+   func   AHB in               900     ``ahb_hsize[2]``   423.2   425.2   ``ahb_hwdata[19]``  28.1   30.1
+   func   AHB out              900     ``ahb_hrdata[5]``  851.8   853.8   ``ahb_hrdata[10]``  93.3   95.3
+   func   scan in              470     ``scan_in[3]``     178.5   180.5   ``scan_in[13]``     5.8    7.8
+   func   scan out             470     ``scan_out[12]``   208.6   210.6   ``scan_out[7]``     74.0   76.1
+   func   scan in (chain 15)   900     ``scan_in[15]``    893.0   895.0   ``scan_in[15]``     75.5   77.5
+   func   scan out (chain 15)  900     ``scan_out[15]``   874.1   876.1   ``scan_out[15]``    133.5  135.5
+   shift  activation in        376     ``act_valid``      9183.0  9185.0  ``act_data[230]``   31.2   33.2
+   shift  activation out       376     ``act_ready``      9300.2  9302.2  ``act_ready``       250.1  252.2
+   shift  pass-through in      470     ``pt_in[351]``     9234.4  9236.4  ``pt_in[208]``      41.5   43.5
+   shift  pass-through out     470     ``pt_out[427]``    9291.8  9293.8  ``pt_out[467]``     66.2   68.2
+   shift  code in              470     ``code_data[5]``   9235.1  9237.1  ``code_data[127]``  45.7   47.7
+   shift  code out             470     ``code_credit``    9282.9  9284.8  ``code_credit``     180.1  182.1
+   shift  result in            376     ``res_ready``      9103.5  9105.5  ``res_ready``       50.9   52.9
+   shift  result out           376     ``res_data[9]``    9409.5  9411.5  ``res_data[37]``    80.2   82.2
+   shift  AHB in               900     ``ahb_hsize[2]``   8423.2  8425.2  ``ahb_hwdata[19]``  28.1   30.1
+   shift  AHB out              900     ``ahb_hrdata[5]``  8851.8  8853.8  ``ahb_hrdata[10]``  93.3   95.3
+   shift  scan in              3000    ``scan_in[3]``     6707.5  6709.5  ``scan_in[13]``     5.8    7.8
+   shift  scan out             3000    ``scan_out[12]``   6737.6  6739.6  ``scan_out[7]``     74.0   76.1
+   shift  scan in (chain 15)   3000    ``scan_in[15]``    6793.0  6795.0  ``scan_in[15]``     75.5   77.5
+   shift  scan out (chain 15)  3000    ``scan_out[15]``   6774.1  6776.1  ``scan_out[15]``    133.5  135.5
+   =====  ===================  ======  =================  ======  ======  ==================  =====  =====
+
+.. table:: Slack at TT, model and block, release 1.2 (ps)
 
    =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
    Mode   Interface            Budget  Setup port          Model   Block   Hold port           Model  Block
    =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
-   func   activation in        376     ``act_valid``       143.1   144.1   ``act_data[511]``   25.8   26.8
-   func   activation out       376     ``act_ready``       217.7   218.7   ``act_ready``       273.1  274.1
-   func   pass-through in      470     ``pt_in[131]``      188.2   189.2   ``pt_in[425]``      60.3   61.3
-   func   pass-through out     470     ``pt_out[427]``     234.5   235.5   ``pt_out[184]``     63.3   64.3
-   func   code in              470     ``code_data[63]``   174.6   175.6   ``code_data[39]``   42.3   43.3
-   func   code out             470     ``code_credit``     243.1   244.1   ``code_credit``     168.2  169.2
-   func   result in            376     ``res_ready``       51.1    52.1    ``res_ready``       43.1   44.1
-   func   result out           376     ``res_data[12]``    330.4   331.4   ``res_data[23]``    89.4   90.4
-   func   AHB in               900     ``ahb_haddr[4]``    395.6   396.6   ``ahb_hwdata[19]``  29.9   30.9
-   func   AHB out              900     ``ahb_hrdata[27]``  855.8   856.8   ``ahb_hrdata[10]``  95.0   96.0
-   func   scan in              470     ``scan_in[3]``      168.8   169.8   ``scan_in[8]``      12.7   13.7
-   func   scan out             470     ``scan_out[12]``    213.3   214.3   ``scan_out[7]``     69.8   70.8
-   func   scan in (chain 15)   900     ``scan_in[15]``     902.6   903.6   ``scan_in[15]``     64.9   65.9
-   func   scan out (chain 15)  900     ``scan_out[15]``    876.2   877.2   ``scan_out[15]``    133.6  134.6
-   shift  activation in        376     ``act_valid``       9206.8  9207.8  ``act_data[511]``   27.7   28.7
-   shift  activation out       376     ``act_ready``       9272.0  9273.0  ``act_ready``       271.2  272.2
-   shift  pass-through in      470     ``pt_in[131]``      9251.8  9252.8  ``pt_in[425]``      62.2   63.2
-   shift  pass-through out     470     ``pt_out[427]``     9288.8  9289.8  ``pt_out[184]``     61.4   62.4
-   shift  code in              470     ``code_data[63]``   9238.3  9239.3  ``code_data[39]``   44.2   45.2
-   shift  code out             470     ``code_credit``     9297.4  9298.4  ``code_credit``     166.3  167.3
-   shift  result in            376     ``res_ready``       9114.8  9115.8  ``res_ready``       45.0   46.0
-   shift  result out           376     ``res_data[12]``    9384.8  9385.8  ``res_data[23]``    87.5   88.5
-   shift  AHB in               900     ``ahb_haddr[4]``    8395.6  8396.6  ``ahb_hwdata[19]``  29.9   30.9
-   shift  AHB out              900     ``ahb_hrdata[27]``  8855.8  8856.8  ``ahb_hrdata[10]``  95.0   96.0
-   shift  scan in              3000    ``scan_in[3]``      6702.4  6703.4  ``scan_in[8]``      14.7   15.7
-   shift  scan out             3000    ``scan_out[12]``    6737.7  6738.7  ``scan_out[7]``     67.9   68.9
-   shift  scan in (chain 15)   3000    ``scan_in[15]``     6802.6  6803.6  ``scan_in[15]``     64.9   65.9
-   shift  scan out (chain 15)  3000    ``scan_out[15]``    6776.2  6777.2  ``scan_out[15]``    133.6  134.6
+   func   activation in        376     ``act_valid``       232.9   234.9   ``act_data[508]``   21.5   23.5
+   func   activation out       376     ``act_ready``       333.6   335.6   ``act_ready``       165.3  167.3
+   func   pass-through in      470     ``pt_in[351]``      259.4   261.4   ``pt_in[208]``      27.1   29.1
+   func   pass-through out     470     ``pt_out[427]``     295.5   297.5   ``pt_out[68]``      40.8   42.8
+   func   code in              470     ``code_data[5]``    260.9   262.9   ``code_data[127]``  30.9   32.9
+   func   code out             470     ``code_credit``     297.5   299.5   ``code_credit``     116.2  118.2
+   func   result in            376     ``res_ready``       179.5   181.5   ``res_ready``       30.9   32.9
+   func   result out           376     ``res_data[9]``     402.9   404.9   ``res_data[37]``    56.3   58.3
+   func   AHB in               900     ``ahb_hsize[2]``    607.8   609.8   ``ahb_hwdata[19]``  15.8   17.8
+   func   AHB out              900     ``ahb_hrdata[31]``  911.3   913.3   ``ahb_hrdata[10]``  62.4   64.4
+   func   scan in              470     ``scan_in[0]``      256.0   258.0   ``scan_in[13]``     14.1   16.1
+   func   scan out             470     ``scan_out[12]``    270.5   272.5   ``scan_out[7]``     52.0   54.0
+   func   scan in (chain 15)   900     ``scan_in[15]``     937.3   939.3   ``scan_in[15]``     48.4   50.4
+   func   scan out (chain 15)  900     ``scan_out[15]``    925.6   927.7   ``scan_out[15]``    90.2   92.2
+   shift  activation in        376     ``act_valid``       9291.9  9293.9  ``act_data[508]``   21.5   23.5
+   shift  activation out       376     ``act_ready``       9392.6  9394.6  ``act_ready``       165.3  167.3
+   shift  pass-through in      470     ``pt_in[351]``      9318.4  9320.4  ``pt_in[208]``      27.1   29.1
+   shift  pass-through out     470     ``pt_out[427]``     9354.5  9356.5  ``pt_out[68]``      40.8   42.8
+   shift  code in              470     ``code_data[5]``    9319.9  9321.9  ``code_data[127]``  30.9   32.9
+   shift  code out             470     ``code_credit``     9356.5  9358.5  ``code_credit``     116.2  118.2
+   shift  result in            376     ``res_ready``       9238.5  9240.5  ``res_ready``       30.9   32.9
+   shift  result out           376     ``res_data[9]``     9461.9  9463.9  ``res_data[37]``    56.3   58.3
+   shift  AHB in               900     ``ahb_hsize[2]``    8607.8  8609.8  ``ahb_hwdata[19]``  15.8   17.8
+   shift  AHB out              900     ``ahb_hrdata[31]``  8911.3  8913.3  ``ahb_hrdata[10]``  62.4   64.4
+   shift  scan in              3000    ``scan_in[0]``      6785.0  6787.0  ``scan_in[13]``     14.1   16.1
+   shift  scan out             3000    ``scan_out[12]``    6799.5  6801.5  ``scan_out[7]``     52.0   54.0
+   shift  scan in (chain 15)   3000    ``scan_in[15]``     6837.3  6839.3  ``scan_in[15]``     48.4   50.4
+   shift  scan out (chain 15)  3000    ``scan_out[15]``    6825.6  6827.7  ``scan_out[15]``    90.2   92.2
    =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
 
-.. table:: Slack at TT, model and block, release 1.1 (ps)
-
-   =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
-   Mode   Interface            Budget  Setup port          Model   Block   Hold port           Model  Block
-   =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
-   func   activation in        376     ``act_valid``       248.9   249.9   ``act_data[300]``   19.8   20.8
-   func   activation out       376     ``act_ready``       318.3   319.3   ``act_ready``       184.1  185.1
-   func   pass-through in      470     ``pt_in[195]``      267.5   268.5   ``pt_in[376]``      37.0   38.0
-   func   pass-through out     470     ``pt_out[427]``     295.8   296.8   ``pt_out[184]``     40.2   41.2
-   func   code in              470     ``code_data[63]``   260.1   261.1   ``code_data[39]``   24.4   25.4
-   func   code out             470     ``code_credit``     308.7   309.7   ``code_credit``     113.4  114.4
-   func   result in            376     ``res_ready``       183.5   184.5   ``res_ready``       22.0   23.0
-   func   result out           376     ``res_data[12]``    389.0   390.0   ``res_data[23]``    64.3   65.3
-   func   AHB in               900     ``ahb_haddr[4]``    587.5   588.5   ``ahb_hwdata[19]``  17.3   18.3
-   func   AHB out              900     ``ahb_hrdata[11]``  912.2   913.2   ``ahb_hrdata[10]``  63.6   64.6
-   func   scan in              470     ``scan_in[3]``      254.2   255.2   ``scan_in[8]``      12.4   13.4
-   func   scan out             470     ``scan_out[12]``    274.0   275.0   ``scan_out[7]``     50.1   51.1
-   func   scan in (chain 15)   900     ``scan_in[15]``     943.9   944.9   ``scan_in[15]``     42.9   43.9
-   func   scan out (chain 15)  900     ``scan_out[15]``    927.4   928.4   ``scan_out[15]``    90.2   91.2
-   shift  activation in        376     ``act_valid``       9310.0  9311.0  ``act_data[300]``   22.4   23.4
-   shift  activation out       376     ``act_ready``       9375.2  9376.2  ``act_ready``       181.5  182.5
-   shift  pass-through in      470     ``pt_in[195]``      9328.6  9329.6  ``pt_in[376]``      39.7   40.7
-   shift  pass-through out     470     ``pt_out[427]``     9352.7  9353.7  ``pt_out[184]``     37.6   38.6
-   shift  code in              470     ``code_data[63]``   9321.2  9322.2  ``code_data[39]``   27.0   28.0
-   shift  code out             470     ``code_credit``     9365.5  9366.5  ``code_credit``     110.8  111.8
-   shift  result in            376     ``res_ready``       9244.7  9245.7  ``res_ready``       24.6   25.6
-   shift  result out           376     ``res_data[12]``    9445.9  9446.9  ``res_data[23]``    61.7   62.7
-   shift  AHB in               900     ``ahb_haddr[4]``    8587.5  8588.5  ``ahb_hwdata[19]``  17.3   18.3
-   shift  AHB out              900     ``ahb_hrdata[11]``  8912.2  8913.2  ``ahb_hrdata[10]``  63.6   64.6
-   shift  scan in              3000    ``scan_in[3]``      6785.3  6786.3  ``scan_in[8]``      15.0   16.0
-   shift  scan out             3000    ``scan_out[12]``    6800.9  6801.9  ``scan_out[7]``     47.5   48.5
-   shift  scan in (chain 15)   3000    ``scan_in[15]``     6843.9  6844.9  ``scan_in[15]``     42.9   43.9
-   shift  scan out (chain 15)  3000    ``scan_out[15]``    6827.4  6828.4  ``scan_out[15]``    90.2   91.2
-   =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
-
-.. table:: Slack at FF, model and block, release 1.1 (ps)
+.. table:: Slack at FF, model and block, release 1.2 (ps)
 
    =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
    Mode   Interface            Budget  Setup port          Model   Block   Hold port           Model  Block
    =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
-   func   activation in        376     ``act_valid``       308.3   309.3   ``act_data[402]``   10.1   11.1
-   func   activation out       376     ``act_ready``       376.9   377.9   ``act_ready``       130.9  131.9
-   func   pass-through in      470     ``pt_in[195]``      309.7   310.7   ``pt_in[376]``      19.6   20.6
-   func   pass-through out     470     ``pt_out[427]``     328.2   329.2   ``pt_out[186]``     25.9   26.9
-   func   code in              470     ``code_data[63]``   303.7   304.7   ``code_data[108]``  11.9   12.9
-   func   code out             470     ``code_credit``     345.5   346.5   ``code_credit``     79.2   80.2
-   func   result in            376     ``res_ready``       254.3   255.3   ``res_ready``       8.4    9.4
-   func   result out           376     ``res_data[12]``    422.1   423.1   ``res_data[23]``    49.7   50.7
-   func   AHB in               900     ``ahb_haddr[4]``    693.4   694.4   ``ahb_hwdata[19]``  9.0    10.0
-   func   AHB out              900     ``ahb_hrdata[11]``  944.9   945.9   ``ahb_hrdata[10]``  45.1   46.1
-   func   scan in              470     ``scan_in[3]``      302.8   303.8   ``scan_in[8]``      10.3   11.3
-   func   scan out             470     ``scan_out[12]``    306.0   307.0   ``scan_out[6]``     36.6   37.6
-   func   scan in (chain 15)   900     ``scan_in[15]``     966.3   967.3   ``scan_in[15]``     29.3   30.3
-   func   scan out (chain 15)  900     ``scan_out[15]``    956.6   957.6   ``scan_out[15]``    63.9   64.9
-   shift  activation in        376     ``act_valid``       9367.9  9368.9  ``act_data[402]``   12.4   13.4
-   shift  activation out       376     ``act_ready``       9435.3  9436.3  ``act_ready``       128.6  129.6
-   shift  pass-through in      470     ``pt_in[195]``      9369.4  9370.4  ``pt_in[376]``      21.9   22.9
-   shift  pass-through out     470     ``pt_out[427]``     9386.6  9387.6  ``pt_out[186]``     23.6   24.6
-   shift  code in              470     ``code_data[63]``   9363.4  9364.4  ``code_data[108]``  14.2   15.2
-   shift  code out             470     ``code_credit``     9403.9  9404.9  ``code_credit``     76.9   77.9
-   shift  result in            376     ``res_ready``       9313.9  9314.9  ``res_ready``       10.7   11.7
-   shift  result out           376     ``res_data[12]``    9480.5  9481.5  ``res_data[23]``    47.4   48.4
-   shift  AHB in               900     ``ahb_haddr[4]``    8693.4  8694.4  ``ahb_hwdata[19]``  9.0    10.0
-   shift  AHB out              900     ``ahb_hrdata[11]``  8944.9  8945.9  ``ahb_hrdata[10]``  45.1   46.1
-   shift  scan in              3000    ``scan_in[3]``      6832.4  6833.4  ``scan_in[8]``      12.6   13.6
-   shift  scan out             3000    ``scan_out[12]``    6834.4  6835.4  ``scan_out[6]``     34.3   35.3
-   shift  scan in (chain 15)   3000    ``scan_in[15]``     6866.3  6867.3  ``scan_in[15]``     29.3   30.3
-   shift  scan out (chain 15)  3000    ``scan_out[15]``    6856.6  6857.6  ``scan_out[15]``    63.9   64.9
+   func   activation in        376     ``act_valid``       290.8   292.8   ``act_data[508]``   10.3   12.3
+   func   activation out       376     ``act_ready``       390.5   392.5   ``act_ready``       118.1  120.1
+   func   pass-through in      470     ``pt_in[351]``      301.2   303.2   ``pt_in[192]``      12.6   14.6
+   func   pass-through out     470     ``pt_out[427]``     331.1   333.1   ``pt_out[186]``     28.0   30.0
+   func   code in              470     ``code_data[43]``   302.1   304.1   ``code_data[0]``    16.9   18.9
+   func   code out             470     ``code_credit``     343.0   345.0   ``code_credit``     80.7   82.8
+   func   result in            376     ``res_ready``       240.4   242.4   ``res_ready``       14.1   16.1
+   func   result out           376     ``res_data[9]``     435.5   437.5   ``res_data[37]``    45.5   47.5
+   func   AHB in               900     ``ahb_hsize[2]``    708.9   710.9   ``ahb_hwdata[19]``  7.7    9.7
+   func   AHB out              900     ``ahb_hrdata[31]``  943.5   945.5   ``ahb_hrdata[10]``  43.9   46.0
+   func   scan in              470     ``scan_in[0]``      297.8   299.8   ``scan_in[11]``     12.0   14.0
+   func   scan out             470     ``scan_out[12]``    305.7   307.7   ``scan_out[4]``     38.2   40.2
+   func   scan in (chain 15)   900     ``scan_in[15]``     960.9   962.9   ``scan_in[15]``     32.4   34.4
+   func   scan out (chain 15)  900     ``scan_out[15]``    954.7   956.7   ``scan_out[15]``    63.7   65.7
+   shift  activation in        376     ``act_valid``       9349.8  9351.8  ``act_data[508]``   10.3   12.3
+   shift  activation out       376     ``act_ready``       9449.5  9451.5  ``act_ready``       118.1  120.1
+   shift  pass-through in      470     ``pt_in[351]``      9360.2  9362.2  ``pt_in[192]``      12.6   14.6
+   shift  pass-through out     470     ``pt_out[427]``     9390.1  9392.1  ``pt_out[186]``     28.0   30.0
+   shift  code in              470     ``code_data[43]``   9361.1  9363.1  ``code_data[0]``    16.9   18.9
+   shift  code out             470     ``code_credit``     9402.0  9404.0  ``code_credit``     80.7   82.8
+   shift  result in            376     ``res_ready``       9299.4  9301.4  ``res_ready``       14.1   16.1
+   shift  result out           376     ``res_data[9]``     9494.5  9496.5  ``res_data[37]``    45.5   47.5
+   shift  AHB in               900     ``ahb_hsize[2]``    8708.9  8710.9  ``ahb_hwdata[19]``  7.7    9.7
+   shift  AHB out              900     ``ahb_hrdata[31]``  8943.5  8945.5  ``ahb_hrdata[10]``  43.9   46.0
+   shift  scan in              3000    ``scan_in[0]``      6826.8  6828.8  ``scan_in[11]``     12.0   14.0
+   shift  scan out             3000    ``scan_out[12]``    6834.7  6836.7  ``scan_out[4]``     38.2   40.2
+   shift  scan in (chain 15)   3000    ``scan_in[15]``     6860.9  6862.9  ``scan_in[15]``     32.4   34.4
+   shift  scan out (chain 15)  3000    ``scan_out[15]``    6854.7  6856.7  ``scan_out[15]``    63.7   65.7
    =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
 
 Resets

@@ -157,7 +157,7 @@ working session. Later runs take only the stages whose inputs changed.
 | `tests/` | test cases, figures typed in from the published codebook (`tests/fixtures/`), the four-state reset check, the scan shift bench, the Yosys proofs |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | the flow's settings and hook scripts (floorplan, pins, macros, grid, scan, clock tree, routing, hold ECO, hand-off views) |
-| `scripts/` | the project's own checks (floorplan, constraints, Vt share, scan shift, clock tree, hand-off views and models), the model calibration, the hold and path reports, the layout pictures, and the fault builders under `scripts/faults/` |
+| `scripts/` | the project's own checks (floorplan, constraints, Vt share, scan shift, scan steps, clock tree, hold cells on the worst setup paths, hand-off views and models), the model calibration, the hold and path reports, the layout pictures, and the fault builders under `scripts/faults/` |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `doc/` | specification (`plan.rst`), interface, integration guide, verification, design review |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -176,11 +176,13 @@ database.
 |---|---|
 | `make place` | synthesis, floorplan, grid and placement in `build/flow/` |
 | `make final` | clock tree, global and detailed routing, and the final database and GDS |
-| `make eco` | the ECO stage: extraction, setup sizing to 30 ps, hold repair at 6 ps, and every signal net routed again in a fresh session (variant `cpc4_eco`, the layout that sign-off reads) |
+| `make eco` | the ECO stage: extraction, the hold cells ahead of branch points on near-critical paths taken out, setup sizing to 30 ps, hold repair at 6 ps, and every signal net routed again in a fresh session (variant `cpc4_eco`, the layout that sign-off reads) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF in `func` and `shift`, each calibrated to the block over the port drivers and loads of `flow/view_points.tcl`, SPEF, netlist and top-level SDC in `build/handoff/cpc4/`, then `make model-ports` |
 | `make model-ports` | times every model under its budget SDC at every operating point of `flow/view_points.tcl` and compares it with the block port by port (`ports_CORNER.txt`, `window.txt`), failing outside 0 to 15 ps below the block |
-| `make signoff` | everything above, then `signoff run` with every check, the four-state check, the scan shift simulation, the Vt count, the floorplan check, the clock-tree report and the view check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | everything above, then `signoff run` with every check, the four-state check, the scan shift simulation, the Vt count, the floorplan and scan check on the placed and the tree stage's database, the clock-tree report, the hold cells, the hold cells on the worst setup paths and the view check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make clock-report` | insertion delay and skew of each clock by sink group, at each corner and mode |
+| `make hold-cells` | the hold cells of the routed block by the class of pin that they protect, and every scan chain's steps across clock leaves, their length and their hold cells (`HOLD_DB` names another database) |
+| `make setup-path-holds` | the hold cells on the 100 worst setup paths at SS in `func`, failing on any that reaches more than one endpoint |
 | `make check-views` | `make model-ports`, then reads the hand-off views back and compares their outlines and pins |
 | `make pictures` | the layout by unit, the `core_clk` tree and the worst setup path of the routed block, as PNG pictures in `runs/` |
 | `make proofs` | the Yosys proofs behind the mutants that no port can show |
