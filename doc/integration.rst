@@ -122,7 +122,7 @@ The specification allows a static drop of 3% on each rail from your bumps to
 the block's cells, shared by the block and the top. With its M9 straps held at
 the supply, the block's own worst drop is 15.4 mV on VDD, 2.20% of the 0.70 V
 typical supply. Your grid must therefore keep the drop at the block's M9
-straps within 0.80% (5.6 mV) on each rail. The block draws 61.2 mW at TT with
+straps within 0.80% (5.6 mV) on each rail. The block draws 60.0 mW at TT with
 the activity of the sustained workload run, of which 18 mW are the memories.
 
 Halos and blockages
@@ -173,7 +173,7 @@ sink, with its 40 clock gates marked. The root enters at the centre of the
 south edge.
 
 Sign-off times the block with a ``BUFx4_ASAP7_75t_L`` driving each clock pin,
-which puts the same registers about 25 ps later (311.6 ps mean at SS). The
+which puts the same registers about 25 ps later (311.4 ps mean at SS). The
 registers behind the ports are balanced to within 5% of the period of the
 mean (47 ps for ``core_clk``). Clock your own registers on the block's links
 at about the block's mean insertion delay after the block's clock pin. The
@@ -575,6 +575,6 @@ These figures rest on assumptions rather than on models of the real parts:
   view without the derate.
 * The memories' power is the specification's figure, 4 mW for each
   ``fakeram_256x128``, 3 mW for each ``fakeram7_64x256`` and 1 mW for the
-  ``fakeram7_128x64``, 18 mW in all. The 61.2 mW and the IR drop above include
+  ``fakeram7_128x64``, 18 mW in all. The 60.0 mW and the IR drop above include
   it.
 * The logic power follows the activity of the workload run at TT.

@@ -13,7 +13,7 @@ by the slice's logic.
 
 The block is hardened flat in ASAP7 as one level, at 941 ps on the core clock
 (1.0625 GHz), with six SRAM macros. It is built with four code decoders
-(``CODES_PER_CYCLE`` = 4), and the released layout holds 88,730 placed cells.
+(``CODES_PER_CYCLE`` = 4), and the layout of release 1.2 holds 83,364 placed cells.
 What you see at the ports and registers is given in the Markaryd-GEMV interface
 specification. This document gives the function, the pipelines, the clocks and
 resets, test, power and the floorplan, and derives the main sizes and margins.
@@ -580,9 +580,9 @@ Its other flops go leaf by leaf, the leaves latest first by their clock
 arrival at FF in bands of 5 ps and nearest first within a band, and the flops
 of a leaf nearest first. A shift step then stays on one leaf where it can, and
 a step between leaves never goes to a leaf clocked more than one band later,
-which would meet the difference as a hold miss. On the release 1.1
-placement this took the steps across leaves from 4,284 to 1,879 and the
-length of all steps from 47.8 to 43.7 mm (``scripts/scan_steps.tcl``).
+which would meet the difference as a hold miss. In release 1.2 this took the
+steps across leaves from 4,284 (release 1.1) to 1,880 and the length of all
+steps from 47.8 to 45.5 mm (``scripts/scan_steps.tcl``).
 
 Clock gating
 ============
@@ -608,7 +608,9 @@ afterwards, so that each macro is clocked with the registers beside it.
 and the specification's limit on SLVT is 35% of cells, which a project script
 counts.
 
-The tree is built of ``BUFx12`` LVT buffers. Before the builder runs, each
+The tree is built of ``BUFx12`` LVT buffers, without the builder's dummy
+loads, since the balance step below sets the subtree delays from the timer
+(they were 1,063 cells in release 1.1). Before the builder runs, each
 clock gate is placed at the centre of its registers, since the builder roots
 each gated subtree at its gate. After the builder, four steps complete it. A
 register that the builder left on a leaf more than 40 um away is moved to the
@@ -626,9 +628,8 @@ register tree at the level where its input hold is met.
 
 Release 1.0.1 was built before the gate placement and the balance step, with
 the port step alone taking delay buffers out of the ungated root. The figures
-below are those of release 1.1, which was built with both (record Release
-1.1), and the causes of the earlier tree are in the record Clock tree for
-release 1.1.
+below are those of release 1.2 (record Release 1.2), and the causes of the
+earlier tree are in the record Clock tree for release 1.1.
 
 Targets
 -------
@@ -671,38 +672,38 @@ final layout at each corner and mode, with extraction, over every register and
 macro clock pin, and splits the sinks into the port-register leaves, the gated
 subtrees, the other ungated registers and the memories.
 
-.. table:: Clock insertion delay of ``core_clk`` by sink group, release 1.1 (ps)
+.. table:: Clock insertion delay of ``core_clk`` by sink group, release 1.2 (ps)
 
    =========  ========  ============  ============  ============  ======
    Corner     Group     Sinks         Earliest      Latest        Skew
    =========  ========  ============  ============  ============  ======
-   SS         port      2,270         290.9         342.0          51.1
-   SS         gated     9,719         278.5         366.3          87.8
-   SS         ungated   355           275.8         328.6          52.9
-   SS         memory    6             183.0         256.9          73.9
-   SS         all       12,344 flops  275.8         366.3          90.5
-   TT         all       12,344 flops  206.8         276.8          70.0
-   FF         all       12,344 flops  166.8         229.3          62.6
+   SS         port      2,270         286.1         335.4          49.3
+   SS         gated     9,719         278.7         363.2          84.5
+   SS         ungated   355           275.5         323.0          47.5
+   SS         memory    6             170.2         250.9          80.7
+   SS         all       12,344 flops  275.5         363.2          87.7
+   TT         all       12,344 flops  206.5         275.6          69.1
+   FF         all       12,344 flops  165.6         232.1          66.5
    =========  ========  ============  ============  ============  ======
 
-The mean insertion delay at SS is 318.8 ps by this script, which takes the
-late arrival, and 311.6 ps as sign-off reads it, against the 350 ps
-target. The register skew is 90.5 ps at SS against 176.5 ps in release 1.0.1,
-within the 150 ps target. What is left has two parts:
+The mean insertion delay at SS is 318.2 ps by this script, which takes the
+late arrival, and 311.4 ps as sign-off reads it, against the 350 ps
+target. The register skew is 87.7 ps at SS (90.5 ps in release 1.1 and
+176.5 ps in release 1.0.1), within the 150 ps target. What is left has two
+parts:
 
-* The gated subtrees still spread over 88 ps at SS. The balance step pads the
+* The gated subtrees still spread over 85 ps at SS. The balance step pads the
   early subtrees at their tops to within 60 ps of the latest on the tree
   stage's estimate, and routing adds the rest. The latest registers are the
   rotation unit's ``stride4`` stage.
-* At TT and FF the skew falls less than the delays do (70.0 and 62.6 ps),
+* At TT and FF the skew falls less than the delays do (69.1 and 66.5 ps),
   because wire delay, which does not scale with the corner, is a larger part
   of it there.
 
-The memories are clocked 60 to 140 ps ahead of the registers on purpose, which
-is why the skew over all sinks is 183 ps. The port registers are 51 ps wide
-and within 27.6 ps of the mean as sign-off reads it. The register skew
-is still paid in hold cells (8,187 in release 1.1, most of them on scan steps
-under the 18 ps repair margin at global route).
+The memories are clocked 60 to 150 ps ahead of the registers on purpose, which
+is why the skew over all sinks is 193 ps. The port registers are 49 ps wide
+and within 29.9 ps of the mean as sign-off reads it. The register skew
+is still paid in hold cells, 5,146 in release 1.2 (8,187 in release 1.1).
 
 Hold is closed in four steps, each at its cause.
 

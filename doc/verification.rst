@@ -373,7 +373,7 @@ when its input is missing.
      - a database with activation buffer macro 1 flipped
    * - ``scripts/count_vt.tcl`` (``make count-vt``)
      - the SLVT share against the specification's 35%. The release
-       layout has 0% of 87,479 cells.
+       layout has 0% of 83,364 cells.
      - a copy of the placed database with two cells in five swapped to their
        SLVT twins, which reads 40.0%
    * - ``scripts/model_ports.py`` and ``scripts/check_views.py``
@@ -454,6 +454,15 @@ signoff`` from an empty ``build/`` (record: Release 1.1). ``signoff run
 --release`` ends in SIGNOFF PASS with 30 checks, the lock included, with all twelve faults caught,
 among them the clock buffer without load and the slow gated subtrees against
 the 120 ps skew limit.
+
+Release 1.2 built its layout with the chains restitched on the built tree and
+the hold repair at the endpoints in one ``make signoff`` from an empty
+``build/`` (record: Release 1.2). ``signoff run --release`` ends in SIGNOFF
+PASS with 30 checks, the lock included, with all twelve faults caught. The
+scan shift simulation shifts all 16 chains in their new order, the floorplan
+and scan check passes on the placed and the tree stage's database, and
+``make setup-path-holds`` and ``make check-views``, at 17 operating points,
+pass.
 
 Not verified yet
 ================

@@ -22,6 +22,9 @@ freeze, session ECO    GDS         +25.3      0        +7.8      0           26,
 freeze, routed again   GDS         +26.2      0        +6.9      0           0        88,730     12,845 (+7,838 mem)
 release 1.0.1 rebuild  GDS         +26.2      0        +6.9      0           0        88,730     12,845 (+7,838 mem)
 release 1.1            GDS         +27.1      0        +8.8      0           0        87,479     12,670 (+7,838 mem)
+trial B, from 1.1      global rt   +0.0       n/a      n/a       0           n/a      n/a        n/a
+trial C, from 1.1      global rt   -4.0       n/a      n/a       0           n/a      n/a        n/a
+release 1.2            GDS         +25.9      0        +4.6      0           0        83,364     12,382 (+7,838 mem)
 =====================  ==========  =========  =======  ========  ==========  =======  =========  ===================
 
 Records:
@@ -54,3 +57,9 @@ Records:
   times, the ten worst setup paths, the trials for the next release (hold
   margin by class, ECO routing of the touched nets, the stock adder map) and
   the targets that it missed. ``signoff.csv`` now holds its figures.
+* ``release_1_2.rst`` is release 1.2: the scan chains restitched on the built
+  tree, hold repaired at global route at the endpoints first, the ECO stage's
+  hold reading traced and its hold cells ahead of branch points taken out, the
+  timing models as tables, the trials from the release 1.1 placement, hold
+  cells by stage, scan steps, the ten worst setup paths, stage times and the
+  targets that it missed. ``signoff.csv`` now holds its figures.
