@@ -118,6 +118,44 @@ The sender must meet these obligations:
   sampled at its pin at edge t gives a flit sampled by the block at edge t+4
   at the latest. A slower sender is correct but lowers the rate.
 
+Overrun flag
+------------
+
+From release 1.3 the block marks a flit that no sender keeping the credit
+rule could have sent, in ``STATUS`` bit 10 (``code_overrun``). The release 1.2
+layout reads this bit as 0.
+
+A credit launched by the block at edge L is seen at the sender's pin at edge
+L+1 at the earliest, so the block samples the flit that uses it at edge L+2 at
+the earliest. A flit sampled at edge s can therefore use only the credits
+launched up to edge s-2. The flag is set when a flit is sampled at edge s and
+the flits sampled since the last core reset, this one included, outnumber the
+credits launched since that reset up to edge s-2. It is set at edge s+1 and
+stays set until it is cleared or the core is reset. Counting since the reset
+starts at edge m+3 (section Ports around a core reset) for flits and credits
+alike.
+
+These flits are flagged, each on the first flit that breaks the rule:
+
+* a flit sampled after a core reset before edge f+2, where f is the edge of
+  the first credit pulse
+* a flit sampled at edge L+1 that needs the credit launched at edge L, because
+  every earlier credit has been used
+* any flit that takes the count of flits above the count of credits launched
+  two edges before it, such as a sender that runs one flit ahead of its
+  credits
+
+The flag compares counts only. A flit sent without a credit at a time when
+enough credits had been launched two edges earlier cannot be told from a
+legal flit and is not flagged, so a sender that sends early and then skips a
+credit is not seen. A sender that keeps the rule, at any rate, never sets the
+flag. After a flagged flit the row sums and the credits that the block returns
+stay undefined until the next core reset, as for any flit sent without a
+credit. The flag itself stays set until it is cleared. Once it has been
+cleared after a flagged flit, with no core reset between, whether later flits
+set it again is undefined as well, so you should reset the core after an
+overrun before you rely on the flag again.
+
 Code format
 -----------
 
@@ -288,7 +326,7 @@ Address         Name           Bits  Access   Reset  Meaning
 0x000           ``VEC_LEN``    12:0  RW       128    elements per vector
 0x004           ``ROW_COUNT``  12:0  RW       1      rows per vector
 0x008           ``SIGN_TILE``  0     RW       0      sign tile of later vectors
-0x00C           ``STATUS``     9:0   RO, W1C  0      state and sticky error flags
+0x00C           ``STATUS``     10:0  RO, W1C  0      state and sticky error flags
 0x800 to 0xBFC  sign window    31:0  RW       no     sign words 0 to 127
 ==============  =============  ====  =======  =====  ============================
 
@@ -300,20 +338,22 @@ are unmapped.
 
 .. table:: ``STATUS`` fields
 
-   ===  ==============  =========================================================
-   Bit  Name            Meaning
-   ===  ==============  =========================================================
-   0    ``busy``        1 while a vector is in the block, from the cycle after
-                        its first beat is accepted until its last row result has
-                        entered the result queue
-   1    ``phase``       0 while a vector loads, 1 from the cycle it is fully
-                        loaded until its last row result has entered the result
-                        queue or the next vector's first beat is accepted
-   2    ``configured``  1 once ``VEC_LEN`` and ``ROW_COUNT`` have each had a
-                        legal write since the last core reset
-   8    ``bad_len``     set by an illegal ``VEC_LEN`` write, cleared by a 1
-   9    ``bad_rows``    set by an illegal ``ROW_COUNT`` write, cleared by a 1
-   ===  ==============  =========================================================
+   ===  ================  =========================================================
+   Bit  Name              Meaning
+   ===  ================  =========================================================
+   0    ``busy``          1 while a vector is in the block, from the cycle after
+                          its first beat is accepted until its last row result has
+                          entered the result queue
+   1    ``phase``         0 while a vector loads, 1 from the cycle it is fully
+                          loaded until its last row result has entered the result
+                          queue or the next vector's first beat is accepted
+   2    ``configured``    1 once ``VEC_LEN`` and ``ROW_COUNT`` have each had a
+                          legal write since the last core reset
+   8    ``bad_len``       set by an illegal ``VEC_LEN`` write, cleared by a 1
+   9    ``bad_rows``      set by an illegal ``ROW_COUNT`` write, cleared by a 1
+   10   ``code_overrun``  set by a code flit sent without a credit (section
+                          Overrun flag), cleared by a 1
+   ===  ================  =========================================================
 
 The legality of a ``VEC_LEN`` or ``ROW_COUNT`` write is judged on bits 12:0
 only, because bits 31:13 are ignored like every bit not listed. A write of
@@ -389,9 +429,20 @@ Where requests meet
        count toward ``configured``.
    * - A size other than 32 bits, a misaligned address or an unmapped address
      - ERROR from the fabric side. Nothing crosses, and no flag is set.
-   * - A ``STATUS`` clear and a new error
-     - Cannot meet, because flags are set only by bus writes, which are
+   * - A ``STATUS`` clear and a new ``bad_len`` or ``bad_rows`` error
+     - Cannot meet, because these flags are set only by bus writes, which are
        performed one at a time in bus order.
+   * - A ``STATUS`` write of 1 to bit 10 performed in the core cycle that
+       ends at edge s+1, and a flagged flit sampled at edge s
+     - The set wins and ``code_overrun`` stays 1. A clear performed in an
+       earlier cycle is undone by the set, and one in a later cycle clears it.
+   * - A ``STATUS`` read performed in the core cycle that ends at edge s+1,
+       and a flagged flit sampled at edge s
+     - The read returns the value before the set, 0 if the flag was clear.
+       A read performed in any later cycle returns 1.
+   * - A flagged flit and a core reset
+     - The reset clears the flag, including one set by a flit sampled at
+       edges k to k+2. A fabric reset alone leaves the flag as it is.
    * - Code flits and the activation vector
      - The order is free. Flits wait in the code buffers until the vector is
        loaded, and the sweep waits for the flits.

@@ -279,3 +279,45 @@ def run_vector(vec_len, rows, tile, sign_words, elements, flits, table=MAGNITUDE
     sums = row_sums(flits, rotated, rows, table)
     results = [result_word(row, total) for row, total in enumerate(sums)]
     return rotated, results
+
+
+# Code-link overrun flag (STATUS bit 10)
+
+def overrun_edge(credit_edges, flit_edges):
+    """Edge at which code_overrun sets, or None. Edges count from the same
+    origin after the last core reset: credits as launched by the block, flits
+    as sampled by it."""
+    credits = sorted(credit_edges)
+    flits = 0
+    for edge in sorted(flit_edges):
+        flits += 1
+        usable = sum(1 for launch in credits if launch <= edge - 2)
+        if flits > usable:
+            return edge + 1
+    return None
+
+
+def overrun_counters(sends_flit, pops_flit, last_edge, depth=8):
+    """The landing FIFO edge by edge after a core reset, with the flag taken
+    from its counters (flits held, credits not yet launched, the last two
+    launches). sends_flit(edge, launched) tells whether a flit is sampled at
+    the edge, given whether a credit is launched there, and pops_flit(edge)
+    whether the head leaves. Returns the credit edges, the flit edges and the
+    edge at which the flag sets, or None."""
+    owed, held, sampled, launched, launched_before = depth, 0, 0, 0, 0
+    credit_edges, flit_edges, flag_edge = [], [], None
+    for edge in range(1, last_edge + 1):
+        if flag_edge is None and sampled and held + owed + launched + launched_before >= depth:
+            flag_edge = edge
+        send = owed != 0
+        pop = held != 0 and pops_flit(edge)
+        if send:
+            credit_edges.append(edge)
+        owed += pop - send
+        held += sampled - pop
+        launched_before, launched = launched, int(send)
+        sampled = int(sends_flit(edge, send))
+        if sampled:
+            flit_edges.append(edge)
+    return credit_edges, flit_edges, flag_edge
+

@@ -211,6 +211,54 @@ def check_dot_product(rng):
     expect(model.result_word(0, 5) == 0x00000000005, "result packing of row 0 is wrong")
 
 
+class LegalSender:
+    """Answers each credit 2 to 5 edges after its launch, at any rate"""
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.due = []
+
+    def __call__(self, edge, launched):
+        if launched:
+            self.due.append(edge + 1 + self.rng.randrange(1, 5))
+        if edge in self.due:
+            self.due.remove(edge)
+            return True
+        return False
+
+
+def check_overrun(rng):
+    credits = list(range(1, 9))
+    expect(model.overrun_edge(credits, [1]) == 2, "a flit at the first credit's edge is not flagged")
+    expect(model.overrun_edge(credits, [2]) == 3, "a flit one edge after the first credit is not flagged")
+    expect(model.overrun_edge(credits, [3]) is None, "a flit two edges after the first credit is flagged")
+    expect(model.overrun_edge(credits, range(3, 11)) is None, "the fastest legal sender is flagged")
+    expect(model.overrun_edge(credits, range(3, 12)) == 12, "the ninth flit of eight credits is not flagged")
+    expect(model.overrun_edge(credits + [20], [*range(3, 11), 21]) == 22,
+           "a flit one edge after a mid-vector credit is not flagged")
+    expect(model.overrun_edge(credits + [20], [*range(3, 11), 22]) is None,
+           "a flit two edges after a mid-vector credit is flagged")
+
+    # The counter form against the rule, for legal and for random senders
+    mismatches = 0
+    legal_flags = 0
+    for trial in range(400):
+        local = random.Random(trial)
+        if trial % 2:
+            chance = local.choice([0.05, 0.2, 0.5])
+            sender = lambda edge, launched: local.random() < chance
+        else:
+            sender = LegalSender(local)
+        pops = lambda edge: local.random() < 0.4
+        credit_edges, flit_edges, flag = model.overrun_counters(sender, pops, 120)
+        if trial % 2 == 0 and flag is not None:
+            legal_flags += 1
+        if flag != model.overrun_edge(credit_edges, flit_edges):
+            mismatches += 1
+    expect(legal_flags == 0, f"a legal sender sets the flag in {legal_flags} of 200 trials")
+    expect(mismatches == 0, f"the counter form and the rule differ in {mismatches} of 400 trials")
+
+
 def main():
     rng = random.Random(7)
     checks = [
@@ -221,6 +269,7 @@ def main():
         ("hand-worked code, 12 sign and offset cases", check_hand_worked_code),
         ("published table entries and codes", check_fixtures),
         ("dot product and result packing", lambda: check_dot_product(rng)),
+        ("code-link overrun rule and its counter form", lambda: check_overrun(rng)),
     ]
     for name, check in checks:
         before = len(failures)
