@@ -192,3 +192,4 @@ clean-flow:
 	rm -rf $(WORK)/*/asap7/gemv_slice/$(VARIANT) $(STAMPS)
 
 include checks.mk
+include eco/code_overrun.mk

@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG = signoff/gemv_slice.toml
 SIGNOFF_JOBS ?= 4
 
-.PHONY: ci test model-check table-check xcheck bench-signoff early-signoff scan-sim clock-report hold-cells setup-path-holds signoff
+.PHONY: ci test model-check table-check xcheck bench-signoff overrun-bench early-signoff scan-sim clock-report hold-cells setup-path-holds signoff
 
 model-check:
 	python3 model/test_model.py
@@ -16,15 +16,22 @@ table-check:
 	python3 model/make_cases.py --out build/check/cases
 	diff -r build/check/cases tests/cases
 
+XCHECK_DESIGN ?= design.json
+XCHECK_DIR ?= build/xcheck
+
 xcheck:
-	mkdir -p build/xcheck
-	iverilog -g2012 -gno-assertions -o build/xcheck/xcheck.vvp -s gemv_slice_xcheck \
-	  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	mkdir -p $(XCHECK_DIR)
+	iverilog -g2012 -gno-assertions -o $(XCHECK_DIR)/xcheck.vvp -s gemv_slice_xcheck \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("$(XCHECK_DESIGN)"))["files"]))') \
 	  tb/macros/*.sv tests/cells/ICGx1_ASAP7_75t_L.v tests/xcheck/gemv_slice_xcheck.sv
-	vvp -n build/xcheck/xcheck.vvp
+	vvp -n $(XCHECK_DIR)/xcheck.vvp
 
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+
+# The patched copy's bench, on the patched sources
+overrun-bench: overrun-src
+	signoff run $(OVERRUN_CONFIG) --only design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-overrun
 
 # Yosys proofs for the mutants that no port can show
 .PHONY: proofs
@@ -34,7 +41,7 @@ proofs:
 early-signoff: global-place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/ci-early
 
-ci: model-check table-check xcheck proofs bench-signoff ci-flow early-signoff
+ci: model-check table-check xcheck proofs bench-signoff overrun-bench ci-flow early-signoff
 
 test: ci
 
@@ -68,8 +75,10 @@ hold-cells:
 
 # Hold cells on the worst setup paths at SS, which fails on one ahead of a
 # branch point
+SETUP_RESULTS ?= $(ECO_RESULTS)
+
 setup-path-holds:
-	HOLD_DB=$(ECO_RESULTS)/6_final.odb SETUP_SPEF=$(ECO_RESULTS)/6_final.spef PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+	HOLD_DB=$(SETUP_RESULTS)/6_final.odb SETUP_SPEF=$(SETUP_RESULTS)/6_final.spef PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD_RUN) scripts/setup_path_holds.tcl
 
 # Record pictures of a layout: cells by unit, the core_clk tree and the worst
@@ -86,12 +95,19 @@ pictures: $(if $(filter $(ECO_RESULTS)/6_final.odb,$(PICTURE_DB)),eco)
 	python3 scripts/draw_layout.py $(PICTURE_DATA) $(PICTURE_DIR)
 
 # Run every check even after a failure, and fail at the end if any failed.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv. The release 1.2 views and
+# sign-off run beside the code_overrun ECO stage, and the two sign-off runs
+# take turns on the record file.
 SIGNOFF_ARGS ?=
+SIGNOFF_LOCK = flock build/signoff.lock
 
-signoff: handoff
+.PHONY: signoff-base
+signoff:
+	$(MAKE) --no-print-directory -j2 signoff-base overrun-signoff
+
+signoff-base: handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/gemv_slice $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/gemv_slice $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory count-vt CHECK_DB=$(ECO_RESULTS)/6_final.odb || status=1; \

@@ -14,7 +14,9 @@ from a clean checkout, and the hold ECO). The release layout at the freeze
 outline passes the same checks (record: Closure at the freeze outline). The records are in
 runs/. Finding E8P-1 comes from the comparison of the code format with the
 published E8P12 codebook after the RTL freeze (record: Code format against the
-published E8P12 codebook). The other findings are covered by testbench runs,
+published E8P12 codebook). Findings LC-1 to LC-5 come from the review of the late
+change that adds ``code_overrun`` as a functional ECO on the release 1.2
+layout (record: Release 1.3). The other findings are covered by testbench runs,
 named by their plusargs as in Markaryd-GEMV verification, section Testbench
 runs.
 
@@ -197,3 +199,62 @@ runs.
      - The model's self-check on the published table entries and codes
        (``make model-check``), and ``+test=codebook``, which runs the same
        codes through the block
+   * - LC-1
+     - The ECO stage must route only the nets it touched and keep every
+       other wire, but the detailed router does not start from kept wiring on
+       this block (about 930,000 markers in the first pass of the timing ECO
+       stage's trial), so routing and DRC fail or the route does not
+       converge.
+     - serious
+     - ``flow/route_touched.py`` holds every other net as special wiring in a
+       scratch session read from the DEF, routes the touched nets there and
+       copies their wiring back, and fails if a held net's wiring changed.
+       Held nets whose M1 or M2 wiring crosses a new cell are routed again
+       with the touched nets, since they blocked its pins.
+     - The ECO run's routing, DRC and ``frozen`` reports with the nets
+       rerouted, the method's trials in the record Release 1.3, and
+       ``scripts/wiring_diff.py`` against the release 1.2 database
+   * - LC-2
+     - The flag's tests were planned as new runs, but ``design.json`` already
+       lists twelve, the bench's limit, and an extra bench is not run on
+       gates or at release.
+     - serious
+     - The checks go into the existing runs of the patched bench:
+       ``+test=link_reset``, ``+test=gated_reset``, ``+test=registers``, and a
+       bit-10 check at the end of every run.
+     - ``make overrun-bench`` (in CI) on the patched RTL, and the ECO
+       configuration's gate-level runs on its final netlist
+   * - LC-3
+     - A compare of "flits held plus credits not yet launched equals F"
+       counts a credit from the edge it is launched, but a sender can use it
+       two edges later at the earliest, so a flit right after reset or one
+       cycle after a launch would not be flagged.
+     - serious
+     - The flag marks a flit when the flits since reset outnumber the
+       credits launched through s-2. The compare adds the launches at s and
+       s-1 from copies of the credit request, so the port net gains no load.
+     - ``+test=link_reset`` (flit at m+3, at f+1, one edge after a mid-vector
+       credit, the fastest legal sender), ``+test=gated_reset`` (one flit
+       ahead until the buffers fill), and the model's self-check of the
+       counter form
+   * - LC-4
+     - The ``STATUS`` table had bits 9:0, and the table of meeting requests
+       said that a clear and a new error cannot meet, so the bench had
+       nothing to test the flag against.
+     - moderate
+     - The interface specification adds bit 10, its rule, the flits that are
+       and are not flagged, a set winning over a clear in the same cycle and
+       a read in the cycle of a set returning the old value.
+     - ``+test=registers``: clear, clear in the cycle of a set and one cycle
+       before and after, read in the cycle of a set and one cycle later, core
+       and fabric reset
+   * - LC-5
+     - ``[frozen]`` without ``clock_tree`` would let the ECO change the tree
+       unseen, and a new flop behind a FIFO slot's clock gate would be wrong.
+     - moderate
+     - ``clock_tree`` is kept, with only the new flops under ``except``. The
+       new flops sit on ``clknet_leaf_199_core_clk_regs``, whose sinks are all
+       register-file flops and which reaches ``core_clk`` through buffers
+       alone.
+     - The ``frozen`` check with its ``except`` list, and the clock report of
+       the ECO layout against release 1.2

@@ -955,6 +955,78 @@ long wires, 140 to 165 ps from clock to output. The hold violations were left
 to the repair after the clock tree (section Clock tree says how hold is closed). The accumulator loop showed +54 ps in the
 earlier trial placements, so the reduction is not where the worst paths lie.
 
+Late change: code-link overrun flag
+===================================
+
+Release 1.3 adds ``STATUS`` bit 10, ``code_overrun``, which marks a code flit
+that no sender keeping the credit rule could have sent (Markaryd-GEMV
+interface specification, section Overrun flag). The change is taken into the
+signed-off layout of release 1.2 as a functional ECO, so that the placement,
+pins, outline, clock tree and timing views that the top level holds stay
+valid.
+
+Detection
+---------
+
+A flit sampled at edge s breaks the rule when the flits sampled since the core
+reset, this one included, outnumber the credits launched up to edge s-2. The
+landing FIFO's own counters give the same compare on registered state. After
+edge s, with the flit in the input register, ``count`` holds the flits sampled
+up to s-1 less those popped, and ``credits_owed`` holds F plus the pops less the
+credits launched up to s. Substituting both, the flit breaks the rule when
+
+   ``count`` + ``credits_owed`` + launch(s) + launch(s-1) >= F
+
+where launch(t) is 1 if a credit was launched at edge t. The compare runs in
+the cycle after edge s, and the flag register takes it at edge s+1. The two
+launch bits come from registers of their own that copy the credit request, so
+neither the ``code_valid`` input register nor the ``code_credit`` port net gains
+a load. The model's self-check (``make model-check``) compares this form with
+the rule for 200 rule-keeping senders, which never set it, and 200 random
+senders, with random pops.
+
+The flag is set with priority over a clear, because a set and a ``STATUS``
+write come from different interfaces and can meet in one cycle. ``STATUS`` is
+read in the core cycle in which the access is performed, from the flag
+register, so a read in the cycle of a set returns the value before it.
+
+ECO method
+----------
+
+The frozen design's RTL, testbench and scripts stay as they are, so ``make``
+still rebuilds the release 1.2 database. The RTL and test changes are one patch,
+``eco/code_overrun.patch``, which ``make overrun-src`` applies to a copy of the
+sources in ``build/overrun/src``. The copy is synthesized as a variant of its
+own (``cpc4_overrun``), and that netlist is the equivalence reference of the
+ECO's sign-off configuration.
+
+The ECO stage (``make overrun-eco``) runs on the release 1.2 final database:
+
+#. ``scripts/eco_cones.py`` compares the two syntheses register by register and
+   lists the registers that the change adds and those whose next-state
+   function it alters, with the fan-in cone of each, up to registers, ports and
+   memory outputs.
+#. ``flow/overrun_patch.tcl`` copies the cones in with new names, gives the
+   added registers their synthesis names, connects each boundary to the
+   database's net of that register or to the nearest buffered copy of it, and
+   removes the cells that drive nothing afterwards. Every new flop is a scan
+   flop on an ungated ``core_clk`` leaf of the register block, inserted into that
+   leaf's chain between two of its flops. The new cells are placed in free
+   sites beside their logic, where only filler and decap cells are taken out,
+   and no other cell moves.
+#. ``flow/route_touched.py`` routes only the nets that the step touched. The
+   detailed router does not start from kept wiring on this block, so a scratch
+   session reads the database's DEF, turns every other net into special wiring
+   with its own shapes, routes the touched nets from new guides and copies
+   their wiring back into the database. It checks that every held net's wiring
+   is unchanged.
+#. ``flow/overrun_eco.tcl`` extracts the patched layout, mends setup on the
+   patch's paths to 30 ps by sizing and buffering with every other net held,
+   and hold at every endpoint to the ECO stage's 6 ps margin with delay cells.
+   The nets of this repair are routed in the same way.
+#. The stock final report extracts the result again and writes the final
+   database, and the GDS step streams it.
+
 Verification
 ============
 

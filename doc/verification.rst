@@ -220,6 +220,62 @@ rule with the reset term removed from the s4 gate enables, the slot rule with
 all eight slot gates enabled by every flit, and the count with
 ``+codes_per_cycle=8`` on a four-decoder build.
 
+Overrun flag checks
+-------------------
+
+The checks of ``code_overrun`` (release 1.3) live in the patched copy of the
+testbench in ``eco/code_overrun.patch``, inside the same twelve runs. The
+bench's sender keeps a reference count of the rule: every flit sampled from
+edge m+3 on is counted against the credits launched up to two edges before
+it, and a run fails if its own sender breaks the rule where it should not.
+Every ``STATUS`` read compares bit 10 with that count when the flag cannot
+change during the read, and every run ends with a ``STATUS`` read that must
+show bit 10 clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - Overrun cases
+   * - ``+test=link_reset``
+     - A flit at edge m+2 is ignored and one at m+3 sets the flag, a flit at
+       edge f+1 after the first credit sets it, the fastest legal sender
+       (each flit two edges after its credit) leaves it clear, and a credit
+       answered in its own cycle in mid-vector sets it. Each case reads
+       ``STATUS`` before and after the flit.
+   * - ``+test=gated_reset``
+     - A sender one flit ahead of its credits in mid-vector, which is not
+       flagged while a credit is on its way and is flagged once the FIFO and
+       code buffers fill, then stray flits at edges k to k+2 of a core reset,
+       which leave the flag clear after it
+   * - ``+test=registers``
+     - Set by a stray flit, kept by writes of the other bits, cleared by a 1,
+       kept by a fabric reset alone, cleared by a core reset, then five timed
+       cases: a read in the cycle of the set (0) and one cycle later (1), a
+       clear in the cycle of the set or one cycle before (flag stays 1) and
+       one cycle after (flag clear)
+
+The timed cases need the core cycle in which an access is performed, which the
+ports do not show. The run places the access at a known phase after a core
+edge and measures its cycle with ``busy``, which reads 1 from the cycle after
+a first beat's acceptance, on both sides of two candidate phase windows. It
+uses the window in which the latency has no step and confirms it in both
+orders. The run fails if these measurements disagree, so an error of one cycle
+cannot pass silently. On the RTL an access 140 to 260 ps after edge b was
+performed in the cycle that ends at b+6, for all 25 seeds tried.
+
+The two faults of the ECO configuration are caught by one run each: the rule
+one edge early (the older launch bit dropped) by ``+test=link_reset``, and a
+clear that beats a set by ``+test=registers``. Of 14 mutants of the new logic
+made by hand, 13 are caught. The one left, the launch copies without their
+reset, differs only in the first two edges after the release, when
+``credits_owed`` is still 8 and every flit is flagged anyway. The mutant draw
+of sign-off held one mutant of the new logic, which ``+test=registers`` caught.
+A clear after an overrun of 8 or more flits is left out of the runs, because
+the specification leaves the flag undefined after such a clear until the next
+core reset (the FIFO count wraps at 16).
+
 Mutants and coverage
 ====================
 
