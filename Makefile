@@ -32,7 +32,8 @@ OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(THREADS)
 DONT_USE_SYNTH = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS_ARGS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
+# The flow's own targets run one at a time in their order, also under make -j
+ORFS_ARGS = -j1 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
 	CODES_PER_CYCLE=$(CODES_PER_CYCLE) NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS='$(DONT_USE)' \
 	OPENROAD_EXE=$(OPENROAD) OPENSTA_EXE=$(shell command -v sta) YOSYS_EXE=$(shell command -v yosys) \
 	$(if $(RTL_FILES),RTL_FILES='$(RTL_FILES)') $(if $(OUTLINE_FILE),OUTLINE_FILE=$(OUTLINE_FILE))
