@@ -66,6 +66,26 @@ and lowering the setup arc of ``act_valid`` in the SS model by 20 ps made it
 fail with ``FAIL: slow func setup act_valid at budget: model slack ... is
 above the block's``. Both are faults in the sign-off configuration.
 
+Release 1.3: the overrun flag
+-----------------------------
+
+Release 1.3 adds ``STATUS`` bit 10 (``code_overrun``) as a functional ECO on
+the release 1.2 layout. Placement, pins, pin order, outline and clock tree of
+release 1.2 are kept, apart from the ECO's own cells, which the ``frozen``
+check of its sign-off configuration holds. ``make overrun-handoff`` writes the
+ECO layout's views to ``build/handoff/cpc4_overrun/`` in the same form, and
+``make overrun-check-views`` checks them as above and compares them with the
+release 1.2 views (``scripts/compare_views.py``): the LEF must equal release
+1.2's apart from its header, and every table of every Liberty model must lie
+within 1 ps of release 1.2's.
+
+When you take release 1.3, replace the netlist, the GDS and the SPEF files.
+The LEF, the Liberty models and the SDC files stay valid within the figures of
+that comparison, so a top level that was timed and routed against release 1.2
+needs no new floorplan or clock balance. The netlist gains one bit of
+``STATUS`` and no port, so the register map and the code link's rules are
+unchanged for a sender that keeps the credit rule.
+
 Outline and pins
 ================
 
