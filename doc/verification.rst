@@ -520,6 +520,16 @@ and scan check passes on the placed and the tree stage's database, and
 ``make setup-path-holds`` and ``make check-views``, at 17 operating points,
 pass.
 
+Release 1.3 took ``code_overrun`` into the release 1.2 layout as a functional
+ECO, built by ``make signoff`` beside release 1.2 (record: Release 1.3). The
+ECO configuration ends in SIGNOFF PASS with 30 checks: the patched bench on the
+RTL and, in all its twelve runs, on the synthesized and the final netlist,
+equivalence with the patched synthesis, the ``rtl`` check against the patched
+RTL, ``frozen`` against the release 1.2 database, and its ten faults caught,
+the two of the change among them. The scan shift simulation passes on the ECO
+layout with the three new flops in chain 3. The ``--release`` run of the ECO
+configuration has not been made yet.
+
 Not verified yet
 ================
 

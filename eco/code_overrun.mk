@@ -92,3 +92,11 @@ overrun-signoff: overrun-handoff
 	$(MAKE) --no-print-directory overrun-touched || status=1; \
 	$(MAKE) --no-print-directory overrun-check-views || status=1; \
 	exit $$status
+
+# Picture of the ECO's cells and touched nets on the layout
+.PHONY: overrun-picture
+overrun-picture:
+	ECO_DB=$(OVERRUN_RESULTS)/6_final.odb ECO_START_DB=$(ECO_RESULTS)/6_final.odb ECO_DATA=build/pictures/overrun \
+	  ECO_NETS='$(OVERRUN_NETS)' $(OPENROAD) -python -exit -no_init -threads 1 scripts/eco_data.py
+	$${PYTHON_EXE:-python3} scripts/draw_eco.py build/pictures/overrun runs/eco_cells.png \
+	  --title "gemv_slice release 1.3, code_overrun ECO on the release 1.2 layout"

@@ -25,6 +25,7 @@ release 1.1            GDS         +27.1      0        +8.8      0           0  
 trial B, from 1.1      global rt   +0.0       n/a      n/a       0           n/a      n/a        n/a
 trial C, from 1.1      global rt   -4.0       n/a      n/a       0           n/a      n/a        n/a
 release 1.2            GDS         +25.9      0        +4.6      0           0        83,364     12,382 (+7,838 mem)
+release 1.3 ECO        GDS         +25.7      0        +6.1      0           0        83,404     12,386 (+7,838 mem)
 =====================  ==========  =========  =======  ========  ==========  =======  =========  ===================
 
 Records:
@@ -63,3 +64,8 @@ Records:
   timing models as tables, the trials from the release 1.1 placement, hold
   cells by stage, scan steps, the ten worst setup paths, stage times and the
   targets that it missed. ``signoff.csv`` now holds its figures.
+* ``release_1_3.rst`` is release 1.3: the functional ECO ``code_overrun`` on
+  the release 1.2 layout, the cells added and removed, the nets routed again
+  around held wiring and the method's trials, the touched paths' slacks, the
+  stage times, the targets against release 1.2 and those that it missed.
+  ``signoff.csv`` now holds the ECO configuration's figures as well.

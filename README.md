@@ -12,6 +12,10 @@ passes through the block in two core cycles. The core clock is 941 ps
 
 ![Placement of release 1.2 by unit](runs/layout_units.png)
 
+Release 1.3 adds the code-link overrun flag (`STATUS` bit 10, `code_overrun`)
+as a functional ECO on the signed-off layout of release 1.2, with placement,
+pins, outline and clock tree kept (section Release 1.3).
+
 The layout passes sign-off: `signoff run signoff/gemv_slice.toml --release`
 ends in **SIGNOFF PASS** (30 checks passed, the lock included, none open, all 12 faults caught) on the layout of release 1.2, which one
 `make signoff` built from an empty `build/` in a fresh clone at the frozen
@@ -98,6 +102,41 @@ Open, none of them a sign-off limit. Each missed target is listed in
 * Every cell is LVT. Leakage is 0.90 mW of the 60.0 mW at TT (1.5%), too
   little to pay for a threshold swap, so none was made.
 
+## Release 1.3
+
+The RTL and bench changes of `code_overrun` are one patch,
+`eco/code_overrun.patch`, which `make overrun-src` applies to a copy of the
+sources in `build/overrun/src/`, so the frozen design still builds release
+1.2. `make overrun-eco` copies the cones of the changed registers from the
+copy's synthesis into the release 1.2 final database, routes only the nets
+that it touched around the held wiring of every other net, and repairs hold
+at 6 ps (doc/plan.rst, Late change: code-link overrun flag). Its sign-off
+configuration is `signoff/gemv_slice_overrun.toml`, with the locked limits
+of `gemv_slice` and a `[frozen]` table. Figures from the release 1.3 run
+(record *Release 1.3* in `runs/`):
+
+| Figure | Release 1.2 | Release 1.3 (target) |
+|---|---|---|
+| `signoff run signoff/gemv_slice_overrun.toml` | none | **SIGNOFF PASS**, 30 checks, `frozen`, `equiv` and `rtl` passing, 10 of 10 faults caught; the `--release` run not yet made |
+| cells moved / removed / added (`frozen`) | none | 0 / 3 (the old read path of bit 10) / 43 (at most 100): met |
+| nets rerouted (`frozen`) | none | 174 (at most 300), every other net's wiring equal to 1.2's (`scripts/wiring_diff.py`): met |
+| setup at SS, `func` | +25.9 ps | +25.68 ps (at least +25.9): **missed**, the port budget reference moved 0.2 ps |
+| setup on the touched paths | none | +33.3 ps (at least +30): met |
+| hold at FF, both modes | +4.6 ps | +6.07 ps (at least +6.0): met |
+| register skew, port registers, power, IR, clock-pin slew | 84.3 ps, 29.85 ps, 60.05 mW, 2.20%, 30.3 ps | 83.8 ps, 29.87 ps, 60.05 mW, 2.20%, 30.3 ps: met |
+| hold cells ahead of a branch point on the 100 worst setup paths | 0 | 1, from the ECO's hold repair: **missed** (`make setup-path-holds` fails) |
+| ECO stage, 1.2 database to final database and GDS | none | 29.9 min (at most 45): met |
+| `make signoff`, both configurations, from an empty `build/` | 4 h 16 min | 6 h 17 min (at most 5 h 15): **missed** |
+| timing models against the block, 17 points | -4.4 to -0.8 ps | -4.4 to -0.8 ps, every table within 0.90 ps of 1.2's: met |
+| LEF | | equal to 1.2's apart from its header: met |
+| scan chains | 16 chains, 823/822 | new flops in chain 3 (826), shift simulation passes on the ECO netlist: met |
+| CI, the ECO's bench included | 21 min 5 s | 19 min 0 s, with a release run beside it |
+
+![Cells and nets of the release 1.3 ECO](runs/eco_cells.png)
+
+The misses stand in `signoff/pending` with their causes, and `make signoff`
+ends with status 2 on `make setup-path-holds` of the ECO layout.
+
 ## Releases
 
 | Release | Commit | Layout stages ran at | What changed | Rebuild |
@@ -106,6 +145,7 @@ Open, none of them a sign-off limit. Each missed target is listed in
 | 1.0.1 | 38973d0 | the layout of 1.0, rebuilt at 5143b3c and 38973d0 with equal stamps | timing models calibrated to the block at every corner, `shift` models, layout thread count pinned, layout record pictures | `git checkout 38973d0`, then `make signoff` from an empty `build/` |
 | 1.1 | cea9cc7 | cea9cc7, one `make signoff` from an empty `build/` | balanced clock tree, routing stage without the discarded ECO pass, setup sizing in the ECO stage; register skew 90.5 ps, power 61.2 mW | `git checkout cea9cc7`, then `make signoff` from an empty `build/` |
 | 1.2 | 222e885 | one `make signoff` from an empty `build/` in one clone, moved from e3d393c to 222e885 during detailed routing, so that the ECO stage, the views and sign-off ran at 222e885; the inputs of synthesis to the final database are equal at both | scan chains restitched on the built tree, hold repaired at global route only and at the endpoints first, no dummy clock loads, hold cells ahead of branch points taken out in the ECO stage, timing models as tables checked at 17 operating points; 5,146 hold cells, 83,364 placed cells, power 60.0 mW | `git checkout 222e885`, then `make signoff` from an empty `build/` |
+| 1.3 | e699e98 | the layout of 1.2, rebuilt from an empty `build/` in a fresh clone of 0940083 and equal to it (GDS digest a58bde4e...), then the ECO stage at e699e98 in the same clone | `code_overrun` (`STATUS` bit 10) as a functional ECO on the 1.2 layout: 43 cells added, 3 removed, none moved, 174 nets routed again around held wiring | `git checkout e699e98`, then `make signoff` from an empty `build/` (both configurations) |
 
 Every release is rebuilt from its commit alone. The layout stages run at
 `LAYOUT_THREADS` = 12 whatever the machine, since the placer, the tree builder,
@@ -121,7 +161,11 @@ corner, the netlist `gemv_slice.v`, the top-level SDC of `func` and `shift` at
 each corner, and `ports_CORNER.txt`, the models against the block. Each text
 view names in its header the generator, the database and the commit, and
 `make check-views` times the models again and reads every view back.
-`doc/integration.rst` is the guide for the top level.
+`doc/integration.rst` is the guide for the top level. The views of the
+release 1.3 layout go to `build/handoff/cpc4_overrun/` (`make
+overrun-handoff`), and `make overrun-check-views` checks them and compares
+them with the release 1.2 views: the LEF must be equal apart from its header
+and every Liberty table within 1 ps.
 
 ### Build time
 
@@ -171,9 +215,11 @@ The test command is `make ci` (`.ci/run` installs what it needs and calls it).
 It runs the model's self-check, checks that the generated table and test cases
 match their generators, the four-state reset check, the Yosys proofs of the
 equivalent mutants (`make proofs`), `signoff run --only
-lock,design,bench,mutants,coverage`, the flow through global placement with the
-floorplan and constraint checks, and `signoff run --early` on the placed
-database.
+lock,design,bench,mutants,coverage`, the patched copy's bench (`make
+overrun-bench`, `signoff run signoff/gemv_slice_overrun.toml --only
+design,bench`), the flow through global placement with the floorplan and
+constraint checks, and `signoff run --early` on the placed database. These
+run side by side (`make -j4`), and the flow's own steps one at a time.
 
 | Command | Result |
 |---|---|
@@ -182,7 +228,9 @@ database.
 | `make eco` | the ECO stage: extraction, the hold cells ahead of branch points on near-critical paths taken out, setup sizing to 30 ps, hold repair at 6 ps, and every signal net routed again in a fresh session (variant `cpc4_eco`, the layout that sign-off reads) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF in `func` and `shift`, each calibrated to the block over the port drivers and loads of `flow/view_points.tcl`, SPEF, netlist and top-level SDC in `build/handoff/cpc4/`, then `make model-ports` |
 | `make model-ports` | times every model under its budget SDC at every operating point of `flow/view_points.tcl` and compares it with the block port by port (`ports_CORNER.txt`, `window.txt`), failing outside 0 to 15 ps below the block |
-| `make signoff` | everything above, then `signoff run` with every check, the four-state check, the scan shift simulation, the Vt count, the floorplan and scan check on the placed and the tree stage's database, the clock-tree report, the hold cells, the hold cells on the worst setup paths and the view check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | everything above for release 1.2 and, beside it, for the ECO layout (`make overrun-signoff`): `signoff run` with every check, the four-state check, the scan shift simulation, the Vt count, the floorplan and scan check on the placed and the tree stage's database, the clock-tree report, the hold cells, the hold cells on the worst setup paths and the view check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make overrun-eco` | the functional ECO `code_overrun` on the release 1.2 database (variant `cpc4_overrun`): the patched copy synthesized, its changed registers' cones copied in, only the touched nets routed, hold repaired at 6 ps, the final report and GDS |
+| `make overrun-signoff` | the ECO layout's views in `build/handoff/cpc4_overrun/`, `signoff run signoff/gemv_slice_overrun.toml`, and the project's scripts on the ECO layout, with `make overrun-touched` (setup at SS and hold at FF through every touched net) and `make overrun-check-views` |
 | `make clock-report` | insertion delay and skew of each clock by sink group, at each corner and mode |
 | `make hold-cells` | the hold cells of the routed block by the class of pin that they protect, and every scan chain's steps across clock leaves, their length and their hold cells (`HOLD_DB` names another database) |
 | `make setup-path-holds` | the hold cells on the 100 worst setup paths at SS in `func`, failing on any that reaches more than one endpoint |
