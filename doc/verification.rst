@@ -527,8 +527,9 @@ RTL and, in all its twelve runs, on the synthesized and the final netlist,
 equivalence with the patched synthesis, the ``rtl`` check against the patched
 RTL, ``frozen`` against the release 1.2 database, and its ten faults caught,
 the two of the change among them. The scan shift simulation passes on the ECO
-layout with the three new flops in chain 3. The ``--release`` run of the ECO
-configuration has not been made yet.
+layout with the three new flops in chain 3. ``signoff run --release`` on the
+ECO configuration ends in SIGNOFF PASS with 31 checks, the lock included, and
+all eleven faults caught.
 
 Not verified yet
 ================

@@ -9,9 +9,9 @@ design's RTL, testbench and scripts are unchanged, so ``make`` still builds
 release 1.2, and the change is ``eco/code_overrun.patch`` on a copy of the
 sources. One ``make signoff`` built both layouts in one clone and gave SIGNOFF
 PASS for both configurations, ``frozen``, ``equiv`` and ``rtl`` included for
-the ECO. Setup at SS came out 0.22 ps under the release 1.2 figure, and
-``signoff run --release`` on the ECO configuration has not been run yet
-(section Not done).
+the ECO, and ``signoff run --release`` on the ECO configuration then gave
+SIGNOFF PASS with 31 checks, 11 of 11 faults and 16 of 16 record figures.
+Setup at SS came out 0.22 ps under the release 1.2 figure (section Targets).
 
 The run
 -------
@@ -108,9 +108,8 @@ Targets
    =============================================  ======================  ==================================
    Figure                                         Release 1.2             Release 1.3 (target)
    =============================================  ======================  ==================================
-   ``signoff run`` on the ECO configuration       none                    SIGNOFF PASS, 30 checks, ``frozen``,
-                                                                          ``equiv`` and ``rtl`` passing; the
-                                                                          ``--release`` run not yet made
+   ``signoff run --release``, ECO configuration   none                    SIGNOFF PASS, 31 checks, ``frozen``,
+                                                                          ``equiv`` and ``rtl`` passing: met
    cells moved / removed / added                  none                    0 / 3 (the old read path) / 43 (at
                                                                           most 100): met
    nets rerouted                                  none                    174 (at most 300), every other
@@ -127,13 +126,14 @@ Targets
    clock-pin slew at TT                           30.3 ps                 30.3 ps: met
    ECO stage                                      none                    29.9 min (at most 45): met
    ``make signoff``, both configurations          4 h 16 min              4 h 6 min (1.2 stages, slowed by the trials beside them; 3 h 13 min in release 1.2) and 2 h 11 min: 6 h 17 min (at most 5 h 15): missed
-   models against the block, 17 points           -4.4 to -0.8 ps         -4.4 to -0.8 ps; every table within
+   models against the block, 17 points            -4.4 to -0.8 ps         -4.4 to -0.8 ps; every table within
                                                                           0.90 ps of release 1.2's: met
    LEF                                                                    equal apart from its header: met
    scan chains                                    16 chains, 823/822      chain 3 826 flops, shift simulation
                                                                           passes on the ECO netlist: met
-   CI, the ECO's bench included                   21 min 5 s once         19 min 0 s with the release run
-                                                                          beside it
+   CI, the ECO's bench included                   21 min 5 s once         20 min 30 s at the head, with the
+                                                                          ``--release`` run beside it; not timed
+                                                                          on an idle machine
    =============================================  ======================  ==================================
 
 The project's scripts on the ECO layout: the scan shift simulation (all 16
@@ -201,9 +201,9 @@ lies on one of the 100 worst setup paths, so ``make setup-path-holds`` fails
 Not done
 --------
 
-* ``signoff run signoff/gemv_slice_overrun.toml --release`` was not run in
-  this session. The sign-off run above ran every check with its faults (10 of
-  10 caught, the two of the change among them), the mutants and the record.
+* ``signoff run signoff/gemv_slice_overrun.toml --release -j 10`` ran on the
+  same build from 06:11 to 07:03 and ended in SIGNOFF PASS: 31 passed, the
+  lock included, faults 11 of 11, record 16 of 16.
 * ``make signoff`` ran in a clone moved from 0940083 to e699e98 after the
   release 1.2 layout stages, whose inputs are equal at both commits. A single
   ``make signoff`` of one commit from an empty ``build/`` was not run.

@@ -117,7 +117,7 @@ of `gemv_slice` and a `[frozen]` table. Figures from the release 1.3 run
 
 | Figure | Release 1.2 | Release 1.3 (target) |
 |---|---|---|
-| `signoff run signoff/gemv_slice_overrun.toml` | none | **SIGNOFF PASS**, 30 checks, `frozen`, `equiv` and `rtl` passing, 10 of 10 faults caught; the `--release` run not yet made |
+| `signoff run signoff/gemv_slice_overrun.toml --release` | none | **SIGNOFF PASS**, 31 checks, the lock included, `frozen`, `equiv` and `rtl` passing, 11 of 11 faults caught: met |
 | cells moved / removed / added (`frozen`) | none | 0 / 3 (the old read path of bit 10) / 43 (at most 100): met |
 | nets rerouted (`frozen`) | none | 174 (at most 300), every other net's wiring equal to 1.2's (`scripts/wiring_diff.py`): met |
 | setup at SS, `func` | +25.9 ps | +25.68 ps (at least +25.9): **missed**, the port budget reference moved 0.2 ps |
@@ -130,7 +130,7 @@ of `gemv_slice` and a `[frozen]` table. Figures from the release 1.3 run
 | timing models against the block, 17 points | -4.4 to -0.8 ps | -4.4 to -0.8 ps, every table within 0.90 ps of 1.2's: met |
 | LEF | | equal to 1.2's apart from its header: met |
 | scan chains | 16 chains, 823/822 | new flops in chain 3 (826), shift simulation passes on the ECO netlist: met |
-| CI, the ECO's bench included | 21 min 5 s | 19 min 0 s, with a release run beside it |
+| CI, the ECO's bench included | 21 min 5 s | 20 min 30 s at the head with a `--release` run beside it; not timed on an idle machine |
 
 ![Cells and nets of the release 1.3 ECO](runs/eco_cells.png)
 
