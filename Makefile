@@ -41,20 +41,30 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_ARGS)
 
 RTL = $(or $(RTL_FILES),$(sort $(wildcard rtl/*.sv)))
 OUTLINE = $(or $(OUTLINE_FILE),flow/outline.mk)
-SETTINGS = CODES_PER_CYCLE=$(CODES_PER_CYCLE) DONT_USE=$(DONT_USE_SYNTH)/$(DONT_USE)
+# Settings that every stage takes: the variant, the cell lists, the threshold
+# voltages (flow/synth.mk) and the tools' versions. A stage's own settings are
+# the sixth argument of the stage runner.
+TOOL_VERSIONS := $(shell $(OPENROAD) -version 2>&1 | head -1) / $(shell yosys -V 2>&1 | head -1)
+SETTINGS = CODES_PER_CYCLE=$(CODES_PER_CYCLE) DONT_USE=$(DONT_USE_SYNTH)/$(DONT_USE) \
+	ASAP7_USE_VT=$(or $(ASAP7_USE_VT),LVT) TOOLS=$(TOOL_VERSIONS)
 
-# Stage runner: NAME, inputs, ORFS targets, result, and optionally a command that
-# replaces the ORFS targets. A stage runs again when the
-# hash of its inputs, its settings and the previous stage's stamp changes, or
-# when its result is missing. Only the files' contents are hashed, not their
-# paths, so that a build folder stays valid in another checkout.
+# Stage runner: NAME, inputs, ORFS targets, result, optionally a command that
+# replaces the ORFS targets, and optionally the stage's own settings. The
+# inputs are the previous stage's stamp and the files that the stage's steps
+# read; scripts/stage_inputs.py adds every file that a Tcl or SDC input
+# sources, to the end. A stage runs again when the hash of its inputs'
+# contents, the common settings and its own settings changes, or when its
+# result is missing. Only the files' contents are hashed, not their paths, so
+# that a build folder stays valid in another checkout. The installed flow's
+# scripts and the kit are not hashed.
 define stage
 	@mkdir -p $(STAMPS)
 	@if [ -f $(STAMPS)/layout_threads ] && [ "$$(cat $(STAMPS)/layout_threads)" != "$(LAYOUT_THREADS)" ]; then \
 	  echo "$(1): this build folder was made at $$(cat $(STAMPS)/layout_threads) threads, not $(LAYOUT_THREADS): make clean-flow first"; \
 	  exit 1; \
 	fi; echo $(LAYOUT_THREADS) > $(STAMPS)/layout_threads
-	@hash=$$( { echo '$(SETTINGS)'; sha256sum $(2) | cut -c1-64; } | sha256sum | cut -c1-64 ) || exit 1; \
+	@files=$$(python3 scripts/stage_inputs.py $(2)) || exit 1; \
+	hash=$$( { echo '$(SETTINGS)'; echo '$(6)'; sha256sum $$files | cut -c1-64; } | sha256sum | cut -c1-64 ) || exit 1; \
 	if [ -f $(4) ] && [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
 	  echo "$(1): up to date"; \
 	else \
@@ -93,14 +103,14 @@ place: global-place
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(RESULTS)/3_place.odb)
 
 cts: place
-	$(call stage,cts,$(STAMPS)/place $(FLOW_COMMON) flow/cts_setup.tcl flow/clock_nets.tcl flow/stray_sinks.tcl flow/clock_balance.tcl flow/port_clocks.tcl flow/memory_clocks.tcl flow/scan_restitch.tcl flow/hold_repair.tcl flow/cts_finish.tcl,do-cts,$(RESULTS)/4_cts.odb)
+	$(call stage,cts,$(STAMPS)/place $(FLOW_COMMON) flow/cts_setup.tcl flow/cts_finish.tcl,do-cts,$(RESULTS)/4_cts.odb)
 
 # Detailed routing alone: the ECO stage repairs hold and routes again
 route: cts
-	$(call stage,route,$(STAMPS)/cts $(FLOW_COMMON) flow/fastroute.tcl flow/grt_setup.tcl flow/hold_repair.tcl,do-route,$(RESULTS)/5_route.odb)
+	$(call stage,route,$(STAMPS)/cts $(FLOW_COMMON) flow/grt_setup.tcl,do-route,$(RESULTS)/5_route.odb)
 
 final: route
-	$(call stage,final,$(STAMPS)/route $(FLOW_COMMON) flow/final_setup.tcl flow/wire_stubs.tcl,do-finish do-gds,$(RESULTS)/6_final.gds)
+	$(call stage,final,$(STAMPS)/route $(FLOW_COMMON) flow/final_setup.tcl,do-finish do-gds,$(RESULTS)/6_final.gds)
 
 # Routing again in a fresh session (flow/eco_reroute.tcl), as a variant of its
 # own, which then takes the stock final report and GDS steps. Its results are
@@ -108,7 +118,9 @@ final: route
 ECO_VARIANT = $(VARIANT)_eco
 ECO_RESULTS = $(WORK)/results/asap7/gemv_slice/$(ECO_VARIANT)
 ECO_HOLD_MARGIN ?= 6
-ORFS_ECO = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ECO_ROUTE_ITERATIONS ?= 64
+ECO_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
+ORFS_ECO = $(ECO_SETTINGS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	$(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS_ARGS))
 ECO_RUN = mkdir -p $(ECO_RESULTS) && \
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_in.odb && cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_in.sdc && \
@@ -116,7 +128,7 @@ ECO_RUN = mkdir -p $(ECO_RESULTS) && \
 	$(ORFS_ECO) do-6_report do-gds
 
 eco: final
-	$(call stage,eco,$(STAMPS)/final $(FLOW_COMMON) flow/eco_reroute.tcl flow/hold_repair.tcl flow/fastroute.tcl,,$(ECO_RESULTS)/6_final.gds,$(ECO_RUN))
+	$(call stage,eco,$(STAMPS)/final $(FLOW_COMMON) flow/eco_reroute.tcl,,$(ECO_RESULTS)/6_final.gds,$(ECO_RUN),$(ECO_SETTINGS))
 
 # Views of the routed block for the top level, one session a corner and mode,
 # then the block's ports timed at every view point (flow/view_points.tcl) in

@@ -10,7 +10,10 @@ OVERRUN_RESULTS = $(WORK)/results/asap7/gemv_slice/$(OVERRUN_VARIANT)
 OVERRUN_STAMPS = $(WORK)/stamps/$(OVERRUN_VARIANT)
 OVERRUN_HANDOFF = $(CURDIR)/build/handoff/$(OVERRUN_VARIANT)
 OVERRUN_CONFIG = signoff/gemv_slice_overrun.toml
-ORFS_OVERRUN = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# OVERRUN_KEEP_BUFFERS=1 copies the synthesis buffers of the cones too (flow/overrun_patch.tcl)
+OVERRUN_KEEP_BUFFERS ?= 0
+OVERRUN_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) OVERRUN_KEEP_BUFFERS=$(OVERRUN_KEEP_BUFFERS)
+ORFS_OVERRUN = $(OVERRUN_SETTINGS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	$(subst FLOW_VARIANT=$(VARIANT),FLOW_VARIANT=$(OVERRUN_VARIANT),$(ORFS_ARGS))
 
 .PHONY: overrun-src overrun-synth overrun-eco overrun-handoff overrun-check-views overrun-signoff
@@ -31,8 +34,8 @@ overrun-synth: overrun-src
 # touched nets are routed, the result is extracted and repaired, and the nets
 # of the repair are routed. The stock final report and GDS steps continue
 # from 6_1_fill.odb.
-OVERRUN_INPUTS = $(STAMPS)/eco $(OVERRUN_STAMPS)/synth $(FLOW_COMMON) flow/overrun_eco.tcl flow/overrun_patch.tcl \
-	flow/eco_place.tcl scripts/eco_cones.py flow/route_touched.py flow/hold_repair.tcl flow/fastroute.tcl
+OVERRUN_INPUTS = $(STAMPS)/eco $(OVERRUN_STAMPS)/synth $(FLOW_COMMON) flow/overrun_eco.tcl \
+	scripts/eco_cones.py flow/route_touched.py flow/fastroute.tcl
 overrun_step = $(ORFS_OVERRUN) run RUN_SCRIPT=$(CURDIR)/flow/overrun_eco.tcl RUN_LOG_NAME_STEM=6_overrun_$(1) OVERRUN_STEP=$(1)
 overrun_route = ROUTE_RELEASE_CROSSING=1 $(ORFS_OVERRUN) run RUN_SCRIPT=$(CURDIR)/flow/route_touched.py RUN_LOG_NAME_STEM=6_overrun_route_$(1) \
 	ROUTE_IN_DB=$(OVERRUN_RESULTS)/$(2) ROUTE_NETS=$(OVERRUN_RESULTS)/6_overrun_$(1)_nets.txt \
@@ -50,7 +53,7 @@ OVERRUN_RUN = mkdir -p $(OVERRUN_RESULTS) && \
 	$(ORFS_OVERRUN) do-6_report do-gds
 
 overrun-eco: eco overrun-synth
-	$(call stage,overrun-eco,$(OVERRUN_INPUTS),,$(OVERRUN_RESULTS)/6_final.gds,$(OVERRUN_RUN))
+	$(call stage,overrun-eco,$(OVERRUN_INPUTS),,$(OVERRUN_RESULTS)/6_final.gds,$(OVERRUN_RUN),$(OVERRUN_SETTINGS))
 
 # Views of the ECO layout, then the comparison with the release 1.2 views
 overrun-handoff: overrun-eco

@@ -16,9 +16,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
 
 set margin $::env(ECO_HOLD_MARGIN)
-if {![info exists ::env(ECO_ROUTE_ITERATIONS)]} {
-  set ::env(ECO_ROUTE_ITERATIONS) 64
-}
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/6_eco_in.spef
 
