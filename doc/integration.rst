@@ -540,8 +540,11 @@ domain's side of the crossing. The two resets may overlap in any way.
 * Hold ``fabric_rst_n`` low for at least 8 ``fabric_clk`` cycles.
 
 If edge k is the first ``core_clk`` edge that samples ``core_rst_n`` low,
-transfers at edges k, k+1 and k+2 may still complete and are lost, and none
-completes from edge k+3. The fabric side behaves in the same way. From 8
+a beat or flit taken at edges k to k+2 is lost, a result taken then is valid,
+and none is transferred from edge k+3. If edge k is the first ``fabric_clk``
+edge that samples ``fabric_rst_n`` low, an AHB address phase at edges k to k+2
+starts normally, and a data phase that has not ended by edge k+3 ends with the
+ERROR response by edge k+5, the access performed once or not at all. From 8
 fabric cycles after the later release of the two resets, every AHB access
 completes normally. The interface specification, section Resets, gives what
 each reset clears and each port around it.
@@ -555,6 +558,9 @@ Your top must keep two rules:
 After a core reset ``act_ready`` stays low until ``VEC_LEN`` and
 ``ROW_COUNT`` have each had a legal write. The sign patterns survive either
 reset but are undefined at power-up, so load them before the first vector.
+
+The slave's state register has no reset, so a four-state simulation of the
+netlist must give it a value at time 0.
 
 Code link sender
 ================

@@ -77,6 +77,10 @@ beat after the last beat of a vector each start a new vector. ``VEC_LEN``,
 ``ROW_COUNT`` and ``SIGN_TILE`` are sampled in the cycle in which the first
 beat of a vector is accepted.
 
+A beat enters the rotation in the cycle after it is accepted. A sign store
+access delays the beat that would enter in its cycle, and a beat accepted in
+that cycle, by one cycle.
+
 ``act_ready`` is low in these cases:
 
 * after a core reset, until ``VEC_LEN`` and ``ROW_COUNT`` have each had a
@@ -310,6 +314,9 @@ access to return to idle when two accesses follow one another at once.
    second ERROR cycle             1                  1
    =============================  =================  =============
 
+The first ERROR cycle of a core error comes where the OKAY cycle would, so its
+data phase lasts at most 13 cycles.
+
 An error found on the fabric side starts with the first ERROR cycle in the
 first data-phase cycle. The core finds only illegal register values. Outside
 the data phase ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0.
@@ -342,11 +349,15 @@ are unmapped.
    Bit  Name              Meaning
    ===  ================  =========================================================
    0    ``busy``          1 while a vector is in the block, from the cycle after
-                          its first beat is accepted until its last row result has
-                          entered the result queue
-   1    ``phase``         0 while a vector loads, 1 from the cycle it is fully
-                          loaded until its last row result has entered the result
-                          queue or the next vector's first beat is accepted
+                          its first beat is accepted. It falls to 0 by the cycle
+                          in which its last result is first offered, earlier
+                          while results ahead of it are queued
+   1    ``phase``         0 while a vector loads, 1 from the 10th cycle after its
+                          last beat is accepted (the 11th when a sign store
+                          access delays that beat). It falls to 0 by the cycle
+                          in which its last result is first offered, earlier
+                          while results ahead of it are queued, or when the
+                          next vector's first beat is accepted
    2    ``configured``    1 once ``VEC_LEN`` and ``ROW_COUNT`` have each had a
                           legal write since the last core reset
    8    ``bad_len``       set by an illegal ``VEC_LEN`` write, cleared by a 1
@@ -510,13 +521,15 @@ Port             Entering reset                  Leaving reset
 ``code_valid``   a flit sampled at k to k+2 is   must stay low until the
                  lost, and flits sampled from    sender holds a credit
                  k+3 to m+2 are ignored
-``res_valid``    a result may still be taken at  low until the first result of
-                 k to k+2, low after edge k+2    the next vector
+``res_valid``    a result taken at k to k+2 is   low until the first result of
+                 valid, low after edge k+2       the next vector
 AHB              an access gets ERROR once the   ERROR until the slave sees
                  slave sees the core in reset,   the core out of reset, which
                  within 3 fabric cycles after    takes under 5 fabric cycles
                  edge k+2. An access pending     after edge m
-                 then ends with ERROR and was
+                 then ends with the ERROR
+                 response within 5 fabric
+                 cycles after edge k+2 and was
                  performed once or not at all.
 ``pt_out``       follows ``pt_in``               follows ``pt_in``
 ===============  ==============================  =============================
@@ -528,9 +541,9 @@ Edge k is the first rising edge of ``fabric_clk`` at which ``fabric_rst_n`` is
 sampled low, and edge m the first at which it is sampled high again. The
 slave's logic is reset from edge k+3 to edge m+2.
 
-* An address phase at edges k to k+2 starts normally. If its data phase has
-  not ended by edge k+3, it ends there with the ERROR response, and the access
-  was performed once or not at all.
+* An address phase at edges k to k+2 starts normally. A data phase that has
+  not ended by edge k+3 ends with the ERROR response by edge k+5, and the
+  access was performed once or not at all.
 * While its logic is in reset, the slave answers a transfer with the ERROR
   response and holds ``ahb_hreadyout`` at 1 and ``ahb_hresp`` at 0 otherwise.
 * An address phase at edges m to m+2 gets ERROR. After a reset the slave also

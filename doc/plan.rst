@@ -291,7 +291,7 @@ sweep of that vector has issued its last activation read.
 second beat of a pair to its last buffer write, because the next layer waits
 on it. The latency is derived as follows.
 
-* A beat enters at most one cycle after it is accepted. Without bus traffic
+* A beat enters one cycle after it is accepted. Without bus traffic
   the difference word of a pair is therefore written 1 + 8 = 9 cycles after
   its second beat is accepted.
 * A sign store access from the bus (a sign window read or a high-half write)
