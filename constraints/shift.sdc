@@ -7,10 +7,6 @@ set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -setup 60 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk fabric_clk}]
 
-# Test control
-# Hold scan_en high for the whole shift. It also holds every clock gate open through its test enable.
-set_case_analysis 1 [get_ports scan_en]
-
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -77,6 +73,22 @@ set_input_delay {*}$fabric -max 3000 [get_ports {scan_in[15]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$fabric -max 3000 [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
+
+# Scan enable
+# The tester lowers scan_en after the last shift edge and raises it again before the next shift edge
+# that follows the capture edge, so scan_en is not held in this mode: it is timed into the scan enable
+# of every scan flop and the test enable of every clock gate, which then passes its clock. It has the
+# scan ports' 3 ns outside, against each clock for that clock's registers and gates.
+set_input_delay {*}$core -max 3000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+# The fabric_clk registers and gates take scan_en at its fabric_clk budget, so its core_clk arrival
+# is not a path to them.
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+# The core_clk registers and gates take scan_en at its core_clk budget, so its fabric_clk arrival
+# is not a path to them.
+set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # Resets
 set_input_delay {*}$core 0 [get_ports core_rst_n]

@@ -221,7 +221,11 @@ at every corner with an external delay of 0.
 
 The scan ports take their chain's clock and budget in ``func``, 470 ps on
 ``core_clk`` for chains 0 to 14 and 900 ps on ``fabric_clk`` for chain 15, and
-3 ns on each side in ``shift``. The reset inputs need no budget. The block's
+3 ns on each side in ``shift``. ``scan_en`` is held at 0 in ``func``. In
+``shift`` it has the same 3 ns and a minimum delay of 0, against ``core_clk``
+for the core's scan flops and clock gates and against ``fabric_clk`` for
+chain 15's: after the last shift edge and after the capture edge, change it
+no earlier than the edge and settle it within 3 ns. The reset inputs need no budget. The block's
 own timing takes inputs from a ``BUFx4_ASAP7_75t_L`` and loads outputs with
 4 fF, 8 fF on ``code_credit`` and the AHB outputs.
 
@@ -251,7 +255,9 @@ corner and mode (``flow/block_ports.tcl``), under the same budget file as the
 model with the block's derates, at the operating points of
 ``flow/view_points.tcl``, and the raw model is timed at the same points in
 the wrapper. At each point the table entry is moved so that the model's slack
-at its port equals the block's own less 2 ps. The header of each model says
+at its port equals the block's own less 2 ps. ``scan_en`` in ``shift`` has an
+arc to each clock, and each is moved to the block's slack on the paths to
+that clock's registers and gates. The header of each model says
 what was moved and by how much, and over which transitions and loads.
 
 .. table:: Operating points of the calibration and the check
@@ -298,10 +304,10 @@ constraints' port drivers and loads. The calibration never sees a
   ``scan_en`` has no arc, and neither has ``ahb_htrans[0]``, which the slave
   does not read.
 * ``gemv_slice_shift_CORNER.lib`` is the ``shift`` model, with ``scan_en``
-  held at 1: setup and hold on ``scan_in`` and clock-to-output on
-  ``scan_out``. The other ports keep the arcs that the block still times in
-  shift, against the shift budget file's 10 ns clocks, so the same pins as in
-  the ``func`` model have arcs.
+  timed: setup and hold on ``scan_en`` against each clock and on
+  ``scan_in``, and clock-to-output on ``scan_out``. The other ports keep the
+  arcs that the block also times in shift, against the shift budget file's
+  10 ns clocks, so the same pins as in the ``func`` model have arcs.
 
 The data drivers and the output loads are timed together, and the clock
 drivers apart from them, since they act on separate paths. The table entry at
@@ -579,7 +585,8 @@ Scan
 There are 16 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
 to 14 are on ``core_clk`` and hold 822 or 823 flops each, and chain 15 is on
 ``fabric_clk`` with 89 flops. To shift, hold ``scan_en`` at 1 and run both
-clocks at 10 ns (100 MHz). A load takes 823 shift cycles, about 8.2 us. Hold
+clocks at 10 ns (100 MHz), and change ``scan_en`` within its budget (section
+Port budgets). A load takes 823 shift cycles, about 8.2 us. Hold
 ``scan_en`` at 0 in functional mode. The chains are stitched in placement
 order, latest clock group first and the port registers last, so their
 lengths can change by a few flops from one layout to the next.

@@ -552,9 +552,12 @@ access completes normally.
 Modes
 -----
 
-In ``func`` mode ``scan_en`` is 0. In ``shift`` mode ``scan_en`` is held at 1
-by case analysis and both clocks run at 10 ns. Capture runs on the functional
-clocks and is timed by ``func``. Both modes are timed at SS (0.63 V, 100 C),
+In ``func`` mode ``scan_en`` is 0. In ``shift`` mode both clocks run at 10 ns
+and ``scan_en`` is a timed input with the scan ports' budget against each
+clock, so that the scan enable of every scan flop and the test enable of
+every clock gate get setup and hold, and the gates pass their clocks to the
+registers behind them. Capture runs on the functional clocks and is timed by
+``func``. Both modes are timed at SS (0.63 V, 100 C),
 and hold also at FF.
 
 Scan

@@ -37,12 +37,6 @@ foreach line [regexp -all -inline -line {^set_timing_derate .*$} [read $source]]
 }
 close $source
 set_propagated_clock [all_clocks]
-
-# Hold the clock gates' test enables at 0 in shift, as the views do
-if {$mode eq "shift"} {
-  set gates [get_cells -filter "ref_name =~ ICG*" *]
-  set_case_analysis 0 [get_pins -of_objects $gates -filter "direction == input && name == SE"]
-}
 puts "Block ports: read the $corner corner in $mode in [expr {[clock seconds] - $started}] s"
 
 # Write the port slacks at every point, or at the points of VIEW_POINTS
@@ -65,6 +59,6 @@ foreach point $points {
     set loads [view_point_loads $point]
   }
   set name [expr {$point eq "budget" ? "" : "_$point"}]
-  write_port_slacks $work_dir/block_${mode}_$corner$name.tsv
+  write_port_slacks $work_dir/block_${mode}_$corner$name.tsv [split_ports $budget_sdc]
   puts "Block ports: $point at [expr {[clock seconds] - $started}] s"
 }

@@ -94,15 +94,6 @@ set ::clock_tree_built 1
 source $model_sdc
 set_propagated_clock [all_clocks]
 
-# Hold the clock gates' test enables at 0 in shift. OpenSTA passes no rising
-# edge through a gate whose test enable is held at 1, so the gated registers
-# would go untimed, while the gate itself passes the clock either way.
-if {$mode eq "shift"} {
-  set gates [get_cells -filter "ref_name =~ ICG*" *]
-  set_case_analysis 0 [get_pins -of_objects $gates -filter "direction == input && name == SE"]
-  puts "Views: [llength $gates] clock gates held open in shift"
-}
-
 # Measure each clock's insertion delay over its registers, and the reference
 # register that the port budgets count from
 if {$mode eq "func"} {

@@ -49,7 +49,7 @@ settle_port_slacks
 foreach point [view_points] {
   set_view_point $point $budget_sdc $project_dir/constraints/$mode.sdc
   set name [expr {$point eq "budget" ? "" : "_$point"}]
-  write_port_slacks $::env(VIEW_PORTS)$name.tsv
+  write_port_slacks $::env(VIEW_PORTS)$name.tsv [split_ports $budget_sdc]
   write_port_slews $::env(VIEW_PORTS)${name}_slews.tsv
 }
 puts "Views: timed every port of $::env(VIEW_LIB) in $mode at [llength [view_points]] points"

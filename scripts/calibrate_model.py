@@ -187,8 +187,10 @@ class Calibration:
             return [[data + delta for delta in clock] for data in along]
         return [[load + delta for load in along] for delta in clock]
 
-    def constraint_group(self, port, group, check):
-        shifts = self.surface(port, 1 if check == "setup" else 2, "input")
+    def constraint_group(self, port, group, check, timed):
+        """The arc's tables, moved to the slack of timed: the port, or for an
+        input timed against each clock, its row PORT@CLOCK."""
+        shifts = self.surface(timed, 1 if check == "setup" else 2, "input")
         related = [found.group(1) for found in map(RELATED.match, group) if found]
         if len(related) != 1:
             raise CalibrationError(f"{port}: the {check} arc has no related pin")
@@ -298,14 +300,20 @@ def calibrate(raw_lines, calibration):
         if len(kinds) != 1:
             raise CalibrationError(f"timing group of {port} has {len(kinds)} timing types")
         kind = kinds[0]
-        if (port, kind) in seen:
+        # An input with a row for each clock is calibrated arc by arc
+        related = [found.group(1) for found in map(RELATED.match, group) if found]
+        timed = port
+        if kind in ("setup_rising", "hold_rising") and len(related) == 1 \
+                and f"{port}@{related[0]}" in calibration.block["budget"]:
+            timed = f"{port}@{related[0]}"
+        if (timed, kind) in seen:
             raise CalibrationError(f"{port} has two {kind} arcs, which the calibration does not handle")
-        seen.add((port, kind))
+        seen.add((timed, kind))
         if kind in ("min_clock_tree_path", "max_clock_tree_path"):
             result.extend(group)
             continue
         if kind in ("setup_rising", "hold_rising"):
-            result += calibration.constraint_group(port, group, "setup" if kind == "setup_rising" else "hold")
+            result += calibration.constraint_group(port, group, "setup" if kind == "setup_rising" else "hold", timed)
             continue
         if kind != "rising_edge":
             raise CalibrationError(f"{port} has a {kind} arc, which the calibration does not handle")

@@ -36,53 +36,10 @@ foreach line [split $messages \n] {
   }
 }
 
-# Registers behind a clock gate
-set gated {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set nets [list [[$inst findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      if {[regexp {^(BUF|INV|HB|CKINV)} [[$load getMaster] getName]]} {
-        lappend nets [[$load findITerm Y] getNet]
-      } else {
-        dict set gated [string map {\\ {}} [$load getName]] 1
-      }
-    }
-  }
-}
-
-# Run check_setup and fail on what it lists. In shift mode OpenSTA passes no clock
-# edge through a clock gate whose test enable is held at 1, so pins behind a gate
-# or fed from one are listed there but not counted.
-proc behind_gate {name} {
-  global gated
-  if {[string match */* $name]} {
-    if {[dict exists $gated [file dirname $name]]} {
-      return 1
-    }
-    set sink [get_pins $name]
-  } else {
-    set sink [get_ports $name]
-  }
-  foreach start [get_fanin -to $sink -startpoints_only -only_cells -flat] {
-    if {[dict exists $gated [get_full_name $start]]} {
-      return 1
-    }
-  }
-  return 0
-}
+# Run check_setup and fail on what it lists
 utl::redirectStringBegin
 check_setup -verbose
 set report [utl::redirectStringEnd]
-set excused 0
 foreach line [split $report \n] {
   set line [string trim $line]
   if {$line eq ""} {
@@ -92,15 +49,8 @@ foreach line [split $report \n] {
     puts $line
     continue
   }
-  if {$mode eq "shift" && [regexp {^\S+$} $line] && [behind_gate $line]} {
-    incr excused
-    continue
-  }
   puts "FAIL: $line"
   incr failures
-}
-if {$excused} {
-  puts "note: $excused pins behind clock gates are untimed by OpenSTA in shift mode"
 }
 
 if {$failures} {

@@ -11,9 +11,12 @@ CORNERS = {"slow": ("SS", 0.63), "typical": ("TT", 0.70), "fast": ("FF", 0.77)}
 MODES = ("func", "shift")
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "M9"
-# Inputs without a setup arc: the clocks, scan_en under case analysis, and the
-# AHB-Lite HTRANS bit that the slave does not read
-UNTIMED_INPUTS = {"core_clk", "fabric_clk", "scan_en", "ahb_htrans[0]"}
+# Inputs without a setup arc: the clocks and the AHB-Lite HTRANS bit that the
+# slave does not read, and in func scan_en, which is held at 0 there
+UNTIMED_INPUTS = {"core_clk", "fabric_clk", "ahb_htrans[0]"}
+UNTIMED_IN_MODE = {"func": {"scan_en"}, "shift": set()}
+# Inputs that must have setup and hold arcs in a mode
+TIMED_IN_MODE = {"func": set(), "shift": {"scan_en"}}
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 # Edge and layers of each port group, as flow/pins.tcl places them
@@ -430,7 +433,7 @@ def check_liberty(corner, mode, liberty, netlist):
     if abs(volts - CORNERS[corner][1]) > 1e-6:
         problems.append(f"{label} is at {volts} V, not {CORNERS[corner][1]} V")
 
-    # In shift, only the chains' ends must have arcs, since scan_en closes every functional input
+    # In shift, only the scan ports must have arcs: the functional ports are checked in func
     for name, (direction, _) in netlist.items():
         if mode == "shift" and not name.startswith("scan_"):
             continue
@@ -439,8 +442,12 @@ def check_liberty(corner, mode, liberty, netlist):
             kinds = liberty["arcs"][bit]
             if direction == "output" and "rising_edge" not in kinds:
                 problems.append(f"{label} output {bit} has no clock-to-output arc")
-            if direction == "input" and bit not in UNTIMED_INPUTS and not kinds & {"setup_rising", "recovery_rising"}:
+            if direction == "input" and bit not in UNTIMED_INPUTS | UNTIMED_IN_MODE[mode] \
+                    and not kinds & {"setup_rising", "recovery_rising"}:
                 problems.append(f"{label} input {bit} has no setup arc")
+    for name in sorted(TIMED_IN_MODE[mode]):
+        if not {"setup_rising", "hold_rising"} <= liberty["arcs"].get(name, set()):
+            problems.append(f"{label} input {name} lacks a setup or a hold arc")
     for clock in ("core_clk", "fabric_clk"):
         if "max_clock_tree_path" not in liberty["clocks"].get(clock, {}):
             problems.append(f"{label} clock {clock} has no insertion delay")

@@ -294,12 +294,6 @@ foreach mode $modes {
   # Drop the derates, and take the late arrival as each pin's insertion delay
   unset_timing_derate
 
-  # Release scan_en. OpenSTA passes no rising edge through a clock gate whose
-  # test enable is held at 1, and the gate's delay does not depend on it.
-  if {[llength [get_ports -quiet scan_en]]} {
-    unset_case_analysis [get_ports scan_en]
-  }
-
   # Collect the rising edge arrival at each clock pin
   set arrivals {}
   set earliest {}

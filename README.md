@@ -190,9 +190,15 @@ SIGNOFF_ARGS=--record THREADS=4` in the same clone from an empty `build/`
 Another thread count gives another layout, so keep `LAYOUT_THREADS` at 12.
 A `signoff run --release` takes about as long again as the sign-off step.
 Start a full `make signoff` from an empty `build/` at the beginning of a
-working session. Later runs take only the stages whose inputs changed, and
-the stage runner hashes the inputs' contents, not their paths, so a build
-folder stays valid in another checkout.
+working session. Later runs take only the stages whose inputs or settings
+changed. A stage's inputs are the previous stage's stamp, the scripts that
+the flow calls in it and every file that they source, to the end
+(`scripts/stage_inputs.py`). Its settings are `CODES_PER_CYCLE`, the cell
+lists, `ASAP7_USE_VT` and the OpenROAD and Yosys versions for every stage,
+and `ECO_HOLD_MARGIN` with `ECO_ROUTE_ITERATIONS` (ECO stage) or
+`OVERRUN_KEEP_BUFFERS` (overrun ECO stage). The stage runner hashes the
+inputs' contents, not their paths, so a build folder stays valid in another
+checkout. The installed flow's scripts and the kit are not hashed.
 
 ## Layout of the repository
 
