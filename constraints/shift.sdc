@@ -83,12 +83,14 @@ set_input_delay {*}$core -max 3000 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$fabric -max 3000 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
-# The fabric_clk registers and gates take scan_en at its fabric_clk budget, so its core_clk arrival
-# is not a path to them.
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
-# The core_clk registers and gates take scan_en at its core_clk budget, so its fabric_clk arrival
-# is not a path to them.
-set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# The fabric_clk registers and gates take their setup and hold from the fabric_clk budget of scan_en.
+# Its core_clk arrival there crosses clocks: bound it to one shift cycle, and the hold of that crossing
+# is dropped with the others below.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+# The core_clk registers and gates take their setup and hold from the core_clk budget of scan_en.
+# Its fabric_clk arrival there crosses clocks: bound it to one shift cycle, and the hold of that
+# crossing is dropped with the others below.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # Resets
 set_input_delay {*}$core 0 [get_ports core_rst_n]

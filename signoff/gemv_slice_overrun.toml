@@ -73,6 +73,13 @@ modes = ["shift"]
 input_ns = [0.0, 0.376]
 output_ns = [0.0, 0.376]
 
+# The scan ports, scan_en among them, have 3 ns outside the block in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
