@@ -90,8 +90,10 @@ def summary(mode, lines, block, model):
     rows = []
     for heading, side, clock, budget, ports in lines:
         row = [mode, heading, side, clock, budget]
+        # An input timed against each clock has a row for each: take the line's clock
+        names = [f"{port}@{clock}" if f"{port}@{clock}" in block else port for port in ports.split()]
         for column in (1, 2):
-            timed = [(block[port][column], port) for port in ports.split() if port in block and block[port][column] is not None]
+            timed = [(block[port][column], port) for port in names if port in block and block[port][column] is not None]
             if not timed:
                 row += ["-", "-", "-"]
                 continue

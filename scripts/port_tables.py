@@ -19,6 +19,7 @@ NAMES = {
     ("AHB-Lite slave", "output"): "AHB out",
     ("Scan ports", "input"): "scan in",
     ("Scan ports", "output"): "scan out",
+    ("Scan enable", "input"): "scan enable",
 }
 
 
@@ -36,7 +37,7 @@ def read_ports(path):
         side, clock, budget, setup_port, setup_model, setup_block, hold_port, hold_model, hold_block = rest
         if (heading, side) not in NAMES:
             raise ValueError(f"{path}: unknown budget line {heading} {side}")
-        name = NAMES[(heading, side)] + (" (chain 15)" if heading == "Scan ports" and clock == "fabric_clk" else "")
+        name = NAMES[(heading, side)] + (" (chain 15)" if heading.startswith("Scan") and clock == "fabric_clk" else "")
         rows.append([mode, name, budget, setup_port, setup_model, setup_block, hold_port, hold_model, hold_block])
     return rows
 
