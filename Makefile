@@ -130,6 +130,9 @@ ECO_RUN = mkdir -p $(ECO_RESULTS) && \
 eco: final
 	$(call stage,eco,$(STAMPS)/final $(FLOW_COMMON) flow/eco_reroute.tcl,,$(ECO_RESULTS)/6_final.gds,$(ECO_RUN),$(ECO_SETTINGS))
 
+# The hold ECO on scan_en, whose result is the block ($(SE_RESULTS))
+include eco/scan_enable.mk
+
 # Views of the routed block for the top level, one session a corner and mode,
 # then the block's ports timed at every view point (flow/view_points.tcl) in
 # a session of their own, and each raw model calibrated against the block and
@@ -138,7 +141,7 @@ eco: final
 HANDOFF ?= $(CURDIR)/build/handoff/$(VARIANT)
 VIEW_CORNERS = slow fast typical
 VIEW_MODES = func shift
-VIEW_RESULTS ?= $(ECO_RESULTS)
+VIEW_RESULTS ?= $(SE_RESULTS)
 VIEW_ENV = VIEW_VT='$(or $(ASAP7_USE_VT),LVT)' VIEW_RESULTS=$(VIEW_RESULTS) VIEW_DIR=$(HANDOFF) \
 	PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) $(if $(VIEW_COMMIT),VIEW_COMMIT='$(VIEW_COMMIT)')
 STA = $(shell command -v sta)
@@ -150,7 +153,7 @@ time_model = VIEW_CORNER=$(2) VIEW_MODE=$(1) VIEW_DIR=$(HANDOFF) PROJECT_DIR=$(C
 # The corners run side by side, each as a func session and then a shift
 # session, which reads the func session's extraction, then the block's ports
 # in both modes.
-handoff: $(if $(filter $(ECO_RESULTS),$(VIEW_RESULTS)),eco)
+handoff: $(if $(filter $(SE_RESULTS),$(VIEW_RESULTS)),scan-enable-eco)
 	mkdir -p $(HANDOFF)/work
 	$(foreach corner,$(VIEW_CORNERS),( $(foreach mode,$(VIEW_MODES),echo "handoff: $(corner) corner, $(mode)" && \
 	  VIEW_CORNER=$(corner) VIEW_MODE=$(mode) $(VIEW_ENV) \

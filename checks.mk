@@ -47,14 +47,14 @@ test: ci
 
 # Full sign-off from a clean checkout: the layout to GDS with its hold ECO and
 # the hand-off views, the command, then the project's own scripts
-SCAN_DB ?= $(ECO_RESULTS)/6_final.odb
+SCAN_DB ?= $(SE_RESULTS)/6_final.odb
 
-scan-sim: eco
+scan-sim: scan-enable-eco
 	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift_sim.sh $(SCAN_DB)
 
 # Clock insertion delay and skew, one session a corner. CLOCK_MAX_SKEW_PS and
 # CLOCK_MAX_LATENCY_PS set limits.
-CLOCK_DB ?= $(ECO_RESULTS)/6_final.odb
+CLOCK_DB ?= $(SE_RESULTS)/6_final.odb
 CLOCK_CORNERS ?= SS TT FF
 
 clock-report:
@@ -67,7 +67,7 @@ clock-report:
 	exit $$status
 
 # Hold cells by stage and class, and the scan steps, of a layout
-HOLD_DB ?= $(ECO_RESULTS)/6_final.odb
+HOLD_DB ?= $(SE_RESULTS)/6_final.odb
 
 hold-cells:
 	HOLD_DB=$(HOLD_DB) $(OPENROAD_RUN) scripts/hold_buffers.tcl
@@ -75,7 +75,7 @@ hold-cells:
 
 # Hold cells on the worst setup paths at SS, which fails on one ahead of a
 # branch point
-SETUP_RESULTS ?= $(ECO_RESULTS)
+SETUP_RESULTS ?= $(SE_RESULTS)
 
 setup-path-holds:
 	HOLD_DB=$(SETUP_RESULTS)/6_final.odb SETUP_SPEF=$(SETUP_RESULTS)/6_final.spef PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
@@ -83,12 +83,12 @@ setup-path-holds:
 
 # Record pictures of a layout: cells by unit, the core_clk tree and the worst
 # setup path, each a PNG in PICTURE_DIR. The data goes to build/pictures/.
-PICTURE_DB ?= $(ECO_RESULTS)/6_final.odb
+PICTURE_DB ?= $(SE_RESULTS)/6_final.odb
 PICTURE_DIR ?= runs
 PICTURE_DATA = build/pictures/$(notdir $(patsubst %/,%,$(dir $(abspath $(PICTURE_DB)))))_$(basename $(notdir $(PICTURE_DB)))
 
 .PHONY: pictures
-pictures: $(if $(filter $(ECO_RESULTS)/6_final.odb,$(PICTURE_DB)),eco)
+pictures: $(if $(filter $(SE_RESULTS)/6_final.odb,$(PICTURE_DB)),scan-enable-eco)
 	mkdir -p $(PICTURE_DATA) $(PICTURE_DIR)
 	PICTURE_DB=$(PICTURE_DB) PICTURE_DATA=$(PICTURE_DATA) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD_RUN) scripts/layout_data.tcl
@@ -110,7 +110,7 @@ signoff-base: handoff
 	$(SIGNOFF_LOCK) signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/gemv_slice $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
-	$(MAKE) --no-print-directory count-vt CHECK_DB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory count-vt CHECK_DB=$(SE_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/3_place.odb || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(RESULTS)/4_cts.odb CHECK_UTILIZATION=0 || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \

@@ -55,13 +55,14 @@ OVERRUN_RUN = mkdir -p $(OVERRUN_RESULTS) && \
 overrun-eco: eco overrun-synth
 	$(call stage,overrun-eco,$(OVERRUN_INPUTS),,$(OVERRUN_RESULTS)/6_final.gds,$(OVERRUN_RUN),$(OVERRUN_SETTINGS))
 
-# Views of the ECO layout, then the comparison with the release 1.2 views
-overrun-handoff: overrun-eco
-	$(MAKE) --no-print-directory handoff VIEW_RESULTS=$(OVERRUN_RESULTS) HANDOFF=$(OVERRUN_HANDOFF)
+# Views of the ECO layout after the hold ECO on scan_en, then the comparison
+# with the views of the release 1.2 layout after the same ECO
+overrun-handoff: overrun-scan-enable-eco
+	$(MAKE) --no-print-directory handoff VIEW_RESULTS=$(OVERRUN_SE_RESULTS) HANDOFF=$(OVERRUN_HANDOFF)
 
 overrun-check-views:
 	status=0; \
-	$(MAKE) --no-print-directory check-views VIEW_RESULTS=$(OVERRUN_RESULTS) HANDOFF=$(OVERRUN_HANDOFF) || status=1; \
+	$(MAKE) --no-print-directory check-views VIEW_RESULTS=$(OVERRUN_SE_RESULTS) HANDOFF=$(OVERRUN_HANDOFF) || status=1; \
 	python3 scripts/compare_views.py --base $(HANDOFF) --new $(OVERRUN_HANDOFF) || status=1; \
 	exit $$status
 
@@ -70,7 +71,7 @@ overrun-check-views:
 OVERRUN_OBJECTS = $(WORK)/objects/asap7/gemv_slice/$(OVERRUN_VARIANT)
 OVERRUN_NETS = $(OVERRUN_RESULTS)/6_overrun_patch_nets.txt $(OVERRUN_RESULTS)/6_overrun_repair_nets.txt \
 	$(OVERRUN_OBJECTS)/route_patch/released_nets.txt $(OVERRUN_OBJECTS)/route_repair/released_nets.txt
-touched_paths = TOUCHED_DB=$(OVERRUN_RESULTS)/6_final.odb TOUCHED_SPEF=$(OVERRUN_RESULTS)/6_final.spef \
+touched_paths = TOUCHED_DB=$(OVERRUN_SE_RESULTS)/6_final.odb TOUCHED_SPEF=$(OVERRUN_SE_RESULTS)/6_final.spef \
 	TOUCHED_NETS='$(OVERRUN_NETS)' TOUCHED_CORNER=$(1) TOUCHED_MODE=$(2) TOUCHED_CHECK=$(3) TOUCHED_LIMIT=$(4) \
 	PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) $(OPENROAD_RUN) scripts/touched_paths.tcl
 
@@ -87,11 +88,11 @@ overrun-signoff: overrun-handoff
 	status=0; \
 	$(SIGNOFF_LOCK) signoff run $(OVERRUN_CONFIG) -j 8 --out build/signoff/gemv_slice_overrun $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory xcheck XCHECK_DESIGN=$(OVERRUN_DESIGN) XCHECK_DIR=build/overrun/xcheck || status=1; \
-	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(OVERRUN_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory count-vt CHECK_DB=$(OVERRUN_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(OVERRUN_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory hold-cells HOLD_DB=$(OVERRUN_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory setup-path-holds SETUP_RESULTS=$(OVERRUN_RESULTS) || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(OVERRUN_SE_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory count-vt CHECK_DB=$(OVERRUN_SE_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(OVERRUN_SE_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory hold-cells HOLD_DB=$(OVERRUN_SE_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory setup-path-holds SETUP_RESULTS=$(OVERRUN_SE_RESULTS) || status=1; \
 	$(MAKE) --no-print-directory overrun-touched || status=1; \
 	$(MAKE) --no-print-directory overrun-check-views || status=1; \
 	exit $$status

@@ -5,13 +5,20 @@ patience = 4
 
 [vars]
 variant = "cpc4"
-layout = "cpc4_eco"
+layout = "cpc4_se"
 
-# The netlist from synthesis, and the layout routed again by the ECO stage
+# The netlist from synthesis, and the layout routed again by the ECO stage,
+# after the hold ECO on scan_en
 [files]
 synth = "build/flow/results/asap7/gemv_slice/$variant/1_2_yosys.v"
 odb = "build/flow/results/asap7/gemv_slice/$layout/6_final.odb"
 gds = "build/flow/results/asap7/gemv_slice/$layout/6_final.gds"
+
+# The hold ECO on scan_en adds delay cells between the port and its buffer,
+# and nothing else of the ECO stage's layout may differ
+[frozen]
+start = "build/flow/results/asap7/gemv_slice/cpc4_eco/6_final.odb"
+keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 
 # Modes
 [[mode]]
@@ -156,7 +163,7 @@ needs = [
   "build/handoff/cpc4/gemv_slice_shift_fast.sdc",
   "build/handoff/cpc4/work/block_shift_fast.tsv",
   "build/handoff/cpc4/work/lines_shift_fast.tsv",
-  "build/flow/results/asap7/gemv_slice/cpc4_eco/6_final.def",
+  "build/flow/results/asap7/gemv_slice/$layout/6_final.def",
 ]
 
 # A timing model with one setup arc 20 ps optimistic: the port comparison must stop it
@@ -196,7 +203,7 @@ needs = [
   "build/handoff/cpc4/gemv_slice_shift_fast.sdc",
   "build/handoff/cpc4/work/block_shift_fast.tsv",
   "build/handoff/cpc4/work/lines_shift_fast.tsv",
-  "build/flow/results/asap7/gemv_slice/cpc4_eco/6_final.def",
+  "build/flow/results/asap7/gemv_slice/$layout/6_final.def",
 ]
 
 # Faults in the project's checks. Each build or patch damages the copy of the

@@ -6,16 +6,18 @@ patience = 4
 [vars]
 variant = "cpc4"
 layout = "cpc4_overrun"
+block = "cpc4_overrun_se"
 handoff = "build/handoff/cpc4_overrun"
 
 # The synthesis of the patched sources, and the release 1.2 layout after the
-# ECO stage
+# code_overrun ECO and the hold ECO on scan_en
 [files]
 synth = "build/flow/results/asap7/gemv_slice/$layout/1_2_yosys.v"
-odb = "build/flow/results/asap7/gemv_slice/$layout/6_final.odb"
-gds = "build/flow/results/asap7/gemv_slice/$layout/6_final.gds"
+odb = "build/flow/results/asap7/gemv_slice/$block/6_final.odb"
+gds = "build/flow/results/asap7/gemv_slice/$block/6_final.gds"
 
-# Only the ECO's own cells may differ from the release 1.2 layout. The three
+# Only the cells of the ECO and of the hold ECO on scan_en may differ from the
+# release 1.2 layout. The three
 # gates of the old read path of STATUS bit 10 drive nothing once the register
 # takes its new cone, and the three new flops are sinks of the register
 # block's clock leaf clknet_leaf_199_core_clk_regs. The names are stable
@@ -137,7 +139,7 @@ fails = "bench:run/test=registers"
 [[fault]]
 name = "lef_pin_dropped"
 build = "perl -0pi -e 's/^  PIN act_valid\\n.*?^  END act_valid\\n//ms' $handoff/gemv_slice.lef"
-command = "make --no-print-directory check-views VIEW_RESULTS=build/flow/results/asap7/gemv_slice/$layout HANDOFF=$handoff"
+command = "make --no-print-directory check-views VIEW_RESULTS=build/flow/results/asap7/gemv_slice/$block HANDOFF=$handoff"
 says = "LEF has no port act_valid"
 needs = [
   "$handoff/gemv_slice.v",
@@ -170,14 +172,14 @@ needs = [
   "$handoff/gemv_slice_shift_fast.sdc",
   "$handoff/work/block_shift_fast.tsv",
   "$handoff/work/lines_shift_fast.tsv",
-  "build/flow/results/asap7/gemv_slice/$layout/6_final.def",
+  "build/flow/results/asap7/gemv_slice/$block/6_final.def",
 ]
 
 # A timing model with one setup arc 20 ps optimistic: the port comparison must stop it
 [[fault]]
 name = "optimistic_model_arc"
 build = "python3 scripts/faults/optimistic_arc.py $handoff/gemv_slice_slow.lib act_valid 20"
-command = "make --no-print-directory check-views VIEW_RESULTS=build/flow/results/asap7/gemv_slice/$layout HANDOFF=$handoff"
+command = "make --no-print-directory check-views VIEW_RESULTS=build/flow/results/asap7/gemv_slice/$block HANDOFF=$handoff"
 says = "FAIL: slow func setup act_valid"
 needs = [
   "$handoff/gemv_slice.v",
@@ -210,7 +212,7 @@ needs = [
   "$handoff/gemv_slice_shift_fast.sdc",
   "$handoff/work/block_shift_fast.tsv",
   "$handoff/work/lines_shift_fast.tsv",
-  "build/flow/results/asap7/gemv_slice/$layout/6_final.def",
+  "build/flow/results/asap7/gemv_slice/$block/6_final.def",
 ]
 
 # The ECO layout's model with one setup arc moved by 2 ps: the comparison
