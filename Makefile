@@ -148,7 +148,7 @@ STA = $(shell command -v sta)
 view_lib = $(HANDOFF)/gemv_slice_$(if $(filter shift,$(1)),shift_)$(2).lib
 time_model = VIEW_CORNER=$(2) VIEW_MODE=$(1) VIEW_DIR=$(HANDOFF) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
 	VIEW_LIB=$(3) VIEW_PORTS=$(4) \
-	$(STA) -no_splash -exit flow/model_ports.tcl > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; };
+	$(STA) -no_splash -exit flow/model_ports.tcl > $(4).log 2>&1 || { tail -n 20 $(4).log; exit 1; };
 
 # The corners run side by side, each as a func session and then a shift
 # session, which reads the func session's extraction, then the block's ports
@@ -161,7 +161,7 @@ handoff: $(if $(filter $(SE_RESULTS),$(VIEW_RESULTS)),scan-enable-eco)
 	  $(foreach mode,$(VIEW_MODES),echo "handoff: $(corner) corner, $(mode) block ports" && \
 	  VIEW_CORNER=$(corner) VIEW_MODE=$(mode) $(VIEW_ENV) \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/block_ports.tcl > $(HANDOFF)/ports_$(mode)_$(corner).log 2>&1 && ) \
-	  true || { tail -20 $(HANDOFF)/*_$(corner).log; exit 1; } ) & pids="$$pids $$!";) \
+	  true || { tail -n 20 $(HANDOFF)/*_$(corner).log; exit 1; } ) & pids="$$pids $$!";) \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
 	  $(call time_model,$(mode),$(corner),$(HANDOFF)/work/raw_$(mode)_$(corner).lib,$(HANDOFF)/work/raw_model_$(mode)_$(corner)) \

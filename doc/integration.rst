@@ -86,6 +86,18 @@ needs no new floorplan or clock balance. The netlist gains one bit of
 ``STATUS`` and no port, so the register map and the code link's rules are
 unchanged for a sender that keeps the credit rule.
 
+Release 1.3.1: scan enable timing
+---------------------------------
+
+Release 1.3.1 times ``scan_en`` in ``shift`` against a budget (section Port
+budgets), and a chain of delay cells between the ``scan_en`` port and its
+buffer meets the hold of every scan enable and clock-gate test enable at that
+budget, on both layouts. The views of the release 1.3 layout with that chain
+are in ``build/handoff/cpc4_overrun/``. When you take release 1.3.1, replace
+the netlist, the GDS, the SPEF files, the ``shift`` models, which now have
+setup and hold arcs on ``scan_en`` against each clock, and the ``shift`` SDC
+files, which now give its budget. The ECO adds no pin and moves no cell.
+
 Outline and pins
 ================
 

@@ -1030,6 +1030,57 @@ The ECO stage (``make overrun-eco``) runs on the release 1.2 final database:
 #. The stock final report extracts the result again and writes the final
    database, and the GDS step streams it.
 
+Late change: scan enable timing
+===============================
+
+Release 1.3.1 times ``scan_en`` in ``shift`` (section Modes), where it was
+held at 1 by case analysis before. The case analysis left the scan enable of
+every scan flop and the test enable of every clock gate without a setup or
+hold check in either mode, and OpenSTA passed no clock through a gate whose
+test enable was held at 1, so ``shift`` timed the ungated registers alone.
+
+Budget
+------
+
+``scan_en`` has the scan ports' 3 ns outside the block and a minimum delay of
+0 from the mean clock arrival, against ``core_clk`` for the core's scan flops
+and clock gates and against ``fabric_clk`` for chain 15's. Its arrival against
+one clock at the other clock's pins is a crossing, bounded to one shift cycle
+with its hold dropped, as the other crossings are. The tester lowers
+``scan_en`` after the last shift edge and raises it again after the capture
+edge, so each change has a whole shift cycle to settle.
+
+Hold on scan_en
+---------------
+
+The flow's constraints leave ``scan_en`` free with no input delay, so no repair
+step saw its pins. The port's buffer drives 41 scan enables directly, among
+them those of the pass-through output registers beside the port, which are
+clocked late. On the tree stage's database of release 1.2 their hold at FF
+read -65.3 ps with the new budget, the buffer's output reaching them 27 ps
+after the port.
+
+``make scan-enable-eco`` (``flow/scan_enable_eco.tcl``) mends it on the final
+database with one chain of delay cells (``HB4xp67``) between the port and its
+buffer, so that every scan enable and test enable is delayed alike:
+
+#. The start database is timed on its extraction under the ``shift``
+   constraints at SS and FF. Delay cells are added one at a time next to the
+   port until the worst hold slack of ``scan_en``'s paths reaches the ECO
+   stage's 6 ps margin and a guard of 10 ps, the new nets not yet extracted.
+   They are placed at free sites beside the port, and no other cell moves.
+#. ``flow/route_touched.py`` routes only their nets around every other net's
+   held wiring, as in the code-link overrun ECO.
+#. A check step extracts the result and fails unless the hold slack of
+   ``scan_en``'s paths is at least 6 ps at both corners.
+#. The stock final report and GDS steps continue from it.
+
+The ECO runs on the release 1.2 layout, the block of the ``gemv_slice``
+configuration (variant ``cpc4_se``), and on the release 1.3 layout, the block
+of the ``gemv_slice_overrun`` configuration (variant ``cpc4_overrun_se``). The
+shift cycle of 10 ns leaves the setup of ``scan_en``'s paths several ns clear,
+so the added delay costs nothing there.
+
 Verification
 ============
 

@@ -427,6 +427,12 @@ when its input is missing.
        database and again on the tree stage's, whose chains are the
        restitched ones, with the utilization reported but not judged
      - a database with activation buffer macro 1 flipped
+   * - ``scripts/check_constraints.tcl`` (in ``make ci-flow``)
+     - each mode's constraints read without a warning, and ``check_setup``
+       lists no unclocked or unconstrained pin, the registers behind clock
+       gates in ``shift`` included
+     - the ``shift`` constraints of release 1.3, which hold ``scan_en`` at 1:
+       15,814 pins behind the clock gates unclocked on the placed database
    * - ``scripts/count_vt.tcl`` (``make count-vt``)
      - the SLVT share against the specification's 35%. The release
        layout has 0% of 83,364 cells.
@@ -439,9 +445,10 @@ when its input is missing.
        drivers, ``BUFx2`` with twice the loads, and the calibration's points)
        a setup and hold slack between the block's own and 15 ps below it; the
        LEF, netlist, models, SPEF and SDC agree in ports, outline, layers and
-       origin
-     - a model with the setup arc of ``act_valid`` lowered by 20 ps, and an
-       abstract without the pin ``act_valid``
+       origin; each ``shift`` model has a setup and a hold arc on ``scan_en``
+     - a model with the setup arc of ``act_valid`` lowered by 20 ps, an
+       abstract without the pin ``act_valid``, and a ``shift`` model without
+       the ``scan_en`` arcs
    * - ``scripts/clock_tree.tcl`` (``make clock-report``)
      - every clock buffer and gate drives a load; insertion delay and skew
        by sink group, at each corner and mode

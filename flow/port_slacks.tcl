@@ -27,7 +27,7 @@ proc write_port_slacks {path {split {}}} {
           foreach kind {max min} {
             set slacks [lmap end [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] \
               -path_delay $kind -group_path_count 1 -endpoint_path_count 1] {get_property $end slack}]
-            lappend row [expr {[llength $slacks] ? [slack_text [expr {min([join $slacks ,])}]] : "-"}]
+            lappend row [expr {[llength $slacks] ? [slack_text [tcl::mathfunc::min {*}$slacks]] : "-"}]
           }
           puts $sink [join $row "\t"]
         }

@@ -231,12 +231,14 @@ run side by side (`make -j4`), and the flow's own steps one at a time.
 |---|---|
 | `make place` | synthesis, floorplan, grid and placement in `build/flow/` |
 | `make final` | clock tree, global and detailed routing, and the final database and GDS |
-| `make eco` | the ECO stage: extraction, the hold cells ahead of branch points on near-critical paths taken out, setup sizing to 30 ps, hold repair at 6 ps, and every signal net routed again in a fresh session (variant `cpc4_eco`, the layout that sign-off reads) |
+| `make eco` | the ECO stage: extraction, the hold cells ahead of branch points on near-critical paths taken out, setup sizing to 30 ps, hold repair at 6 ps, and every signal net routed again in a fresh session (variant `cpc4_eco`) |
+| `make scan-enable-eco` | the hold ECO on `scan_en` on the ECO stage's database: delay cells between the port and its buffer until the `shift` hold on `scan_en`'s paths clears 6 ps, only their nets routed, the final report and GDS (variant `cpc4_se`, the layout that the `gemv_slice` sign-off reads) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF in `func` and `shift`, each calibrated to the block over the port drivers and loads of `flow/view_points.tcl`, SPEF, netlist and top-level SDC in `build/handoff/cpc4/`, then `make model-ports` |
 | `make model-ports` | times every model under its budget SDC at every operating point of `flow/view_points.tcl` and compares it with the block port by port (`ports_CORNER.txt`, `window.txt`), failing outside 0 to 15 ps below the block |
-| `make signoff` | everything above for release 1.2 and, beside it, for the ECO layout (`make overrun-signoff`): `signoff run` with every check, the four-state check, the scan shift simulation, the Vt count, the floorplan and scan check on the placed and the tree stage's database, the clock-tree report, the hold cells, the hold cells on the worst setup paths and the view check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | everything above for the `gemv_slice` configuration and, beside it, for the code_overrun layout (`make overrun-signoff`): `signoff run` with every check, the four-state check, the scan shift simulation, the Vt count, the floorplan and scan check on the placed and the tree stage's database, the clock-tree report, the hold cells, the hold cells on the worst setup paths and the view check; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make overrun-eco` | the functional ECO `code_overrun` on the release 1.2 database (variant `cpc4_overrun`): the patched copy synthesized, its changed registers' cones copied in, only the touched nets routed, hold repaired at 6 ps, the final report and GDS |
-| `make overrun-signoff` | the ECO layout's views in `build/handoff/cpc4_overrun/`, `signoff run signoff/gemv_slice_overrun.toml`, and the project's scripts on the ECO layout, with `make overrun-touched` (setup at SS and hold at FF through every touched net) and `make overrun-check-views` |
+| `make overrun-scan-enable-eco` | the same hold ECO on `scan_en` on the code_overrun layout (variant `cpc4_overrun_se`, the layout that the `gemv_slice_overrun` sign-off reads) |
+| `make overrun-signoff` | the views of `cpc4_overrun_se` in `build/handoff/cpc4_overrun/`, `signoff run signoff/gemv_slice_overrun.toml`, and the project's scripts on the ECO layout, with `make overrun-touched` (setup at SS and hold at FF through every touched net) and `make overrun-check-views` |
 | `make clock-report` | insertion delay and skew of each clock by sink group, at each corner and mode |
 | `make hold-cells` | the hold cells of the routed block by the class of pin that they protect, and every scan chain's steps across clock leaves, their length and their hold cells (`HOLD_DB` names another database) |
 | `make setup-path-holds` | the hold cells on the 100 worst setup paths at SS in `func`, failing on any that reaches more than one endpoint |
