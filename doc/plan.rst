@@ -1043,8 +1043,9 @@ Budget
 ------
 
 ``scan_en`` has the scan ports' 3 ns outside the block and a minimum delay of
-0 from the mean clock arrival, against ``core_clk`` for the core's scan flops
-and clock gates and against ``fabric_clk`` for chain 15's. Its arrival against
+0 from the mean clock arrival, against ``core_clk`` for its 12,344 scan flops
+and 40 clock gates and against ``fabric_clk`` for the 89 scan flops of chain
+15 (release 1.2 layout; release 1.3 adds three scan flops on ``core_clk``). Its arrival against
 one clock at the other clock's pins is a crossing, bounded to one shift cycle
 with its hold dropped, as the other crossings are. The tester lowers
 ``scan_en`` after the last shift edge and raises it again after the capture
