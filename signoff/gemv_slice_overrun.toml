@@ -97,8 +97,8 @@ workload = "test=workload"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each taken into its own domain by a two-flop synchronizer"
+modes = ["func", "shift"]
+reason = "asynchronous reset pins, each taken into its own domain by a two-flop synchronizer; in shift as well, where scan_en is timed and not held, so the reset reaches the first stage's data pin"
 
 [[crossing]]
 scheme = "synchroniser"
