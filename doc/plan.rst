@@ -1080,7 +1080,9 @@ The ECO runs on the release 1.2 layout, the block of the ``gemv_slice``
 configuration (variant ``cpc4_se``), and on the release 1.3 layout, the block
 of the ``gemv_slice_overrun`` configuration (variant ``cpc4_overrun_se``). The
 shift cycle of 10 ns leaves the setup of ``scan_en``'s paths several ns clear,
-so the added delay costs nothing there.
+so the added delay costs nothing there. On both layouts one cell was enough:
+sign-off reads the hold of ``scan_en``'s paths at +75.5 ps at SS and +23.4 ps
+at FF, and their setup at +3.88 ns at SS (record Release 1.3.1).
 
 Verification
 ============

@@ -10,7 +10,11 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--base", required=True, help="hand-off folder of the start layout")
 parser.add_argument("--new", required=True, help="hand-off folder of the changed layout")
 parser.add_argument("--limit-ps", type=float, default=1.0, help="largest change of any table entry")
+parser.add_argument("--modes", default="func,shift", help="modes whose models are compared, with commas between them")
 args = parser.parse_args()
+MODES = args.modes.split(",")
+if not MODES or any(mode not in ("func", "shift") for mode in MODES):
+    sys.exit(f"compare_views: unknown mode in {args.modes}")
 
 base = pathlib.Path(args.base)
 new = pathlib.Path(args.new)
@@ -127,7 +131,7 @@ def table_points(table):
     return [(a, b) for a in index_1 for b in index_2]
 
 
-for mode in ["func", "shift"]:
+for mode in MODES:
     for corner in CORNERS:
         name = f"gemv_slice_{'shift_' if mode == 'shift' else ''}{corner}.lib"
         base_text = need(base / name)

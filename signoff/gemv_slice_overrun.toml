@@ -215,12 +215,15 @@ needs = [
   "build/flow/results/asap7/gemv_slice/$block/6_final.def",
 ]
 
-# The ECO layout's model with one setup arc moved by 2 ps: the comparison
-# with the release 1.2 views, which allows 1 ps, must stop it
+# The ECO layout's func model with one setup arc moved by 2 ps: the
+# comparison of the func models with those of the gemv_slice configuration,
+# which allows 1 ps, must stop it. The shift models are left out here, since
+# the three new flops on scan_en's tree move its arcs by up to 2.0 ps
+# (signoff/pending, compare_views_scan_en).
 [[fault]]
 name = "moved_model_arc"
 build = "python3 scripts/faults/optimistic_arc.py $handoff/gemv_slice_slow.lib act_valid 2"
-command = "python3 scripts/compare_views.py --base build/handoff/cpc4 --new $handoff"
+command = "python3 scripts/compare_views.py --base build/handoff/cpc4 --new $handoff --modes func"
 says = "FAIL: func slow: act_valid"
 needs = [
   "build/handoff/cpc4/gemv_slice.lef",
@@ -245,8 +248,8 @@ needs = [
 # Scan shift simulation: one chain cut at a scan input
 [[fault]]
 name = "scan_chain_cut"
-build = "FAULT_DB=build/flow/results/asap7/gemv_slice/$layout/6_final.odb openroad -exit -no_init -threads 4 scripts/faults/cut_scan_chain.tcl"
-command = "scripts/scan_shift_sim.sh build/flow/results/asap7/gemv_slice/$layout/6_final.odb"
+build = "FAULT_DB=build/flow/results/asap7/gemv_slice/$block/6_final.odb openroad -exit -no_init -threads 4 scripts/faults/cut_scan_chain.tcl"
+command = "scripts/scan_shift_sim.sh build/flow/results/asap7/gemv_slice/$block/6_final.odb"
 says = "FAIL: scan shift simulation"
 release = true
 
@@ -261,8 +264,8 @@ needs = ["build/flow/results/asap7/gemv_slice/$variant/3_place.odb"]
 # Threshold voltage count: 40% of the cells swapped to SLVT
 [[fault]]
 name = "slvt_share"
-build = "FAULT_DB=build/flow/results/asap7/gemv_slice/$layout/6_final.odb openroad -exit -no_init -threads 4 scripts/faults/swap_to_slvt.tcl"
-command = "make --no-print-directory count-vt CHECK_DB=build/flow/results/asap7/gemv_slice/$layout/6_final.odb THREADS=4"
+build = "FAULT_DB=build/flow/results/asap7/gemv_slice/$block/6_final.odb openroad -exit -no_init -threads 4 scripts/faults/swap_to_slvt.tcl"
+command = "make --no-print-directory count-vt CHECK_DB=build/flow/results/asap7/gemv_slice/$block/6_final.odb THREADS=4"
 says = "FAIL: SLVT share"
 
 # Four-state reset check: the result queue's count left out of reset
@@ -275,8 +278,8 @@ says = "xcheck: FAIL"
 # the tree once left one
 [[fault]]
 name = "unloaded_clock_buffer"
-build = "FAULT_DB=build/flow/results/asap7/gemv_slice/$layout/6_final.odb openroad -exit -no_init -threads 4 scripts/faults/unloaded_clock_buffer.tcl"
-command = "make --no-print-directory clock-report CLOCK_DB=build/flow/results/asap7/gemv_slice/$layout/6_final.odb CLOCK_CORNERS=SS CLOCK_MODES=func THREADS=4"
+build = "FAULT_DB=build/flow/results/asap7/gemv_slice/$block/6_final.odb openroad -exit -no_init -threads 4 scripts/faults/unloaded_clock_buffer.tcl"
+command = "make --no-print-directory clock-report CLOCK_DB=build/flow/results/asap7/gemv_slice/$block/6_final.odb CLOCK_CORNERS=SS CLOCK_MODES=func THREADS=4"
 says = "drive no load"
 
 # Clock tree report: the gated subtrees in RVT, about 60 ps later at SS,
@@ -284,6 +287,6 @@ says = "drive no load"
 # tree, before its ECO stage: 90.6 ps without the fault, 149.7 ps with it)
 [[fault]]
 name = "slow_gated_clocks"
-build = "FAULT_DB=build/flow/results/asap7/gemv_slice/$layout/6_final.odb openroad -exit -no_init -threads 4 scripts/faults/slow_gated_clocks.tcl"
-command = "make --no-print-directory clock-report CLOCK_DB=build/flow/results/asap7/gemv_slice/$layout/6_final.odb CLOCK_CORNERS=SS CLOCK_MODES=func CLOCK_MAX_SKEW_PS=120 THREADS=4"
+build = "FAULT_DB=build/flow/results/asap7/gemv_slice/$block/6_final.odb openroad -exit -no_init -threads 4 scripts/faults/slow_gated_clocks.tcl"
+command = "make --no-print-directory clock-report CLOCK_DB=build/flow/results/asap7/gemv_slice/$block/6_final.odb CLOCK_CORNERS=SS CLOCK_MODES=func CLOCK_MAX_SKEW_PS=120 THREADS=4"
 says = "FAIL: core_clk register skew"
