@@ -42,3 +42,11 @@ scan-enable-eco: eco
 
 overrun-scan-enable-eco: overrun-eco
 	$(call stage,overrun-scan-enable-eco,$(STAMPS)/overrun-eco $(SE_INPUTS),,$(OVERRUN_SE_RESULTS)/6_final.gds,$(call se_run,$(OVERRUN_SE_VARIANT),$(OVERRUN_RESULTS)),$(SE_SETTINGS))
+
+# Picture of the hold ECO's cells and nets on the release 1.3 layout
+.PHONY: scan-enable-picture
+scan-enable-picture:
+	ECO_DB=$(OVERRUN_SE_RESULTS)/6_final.odb ECO_START_DB=$(OVERRUN_RESULTS)/6_final.odb ECO_DATA=build/pictures/scan_enable \
+	  ECO_NETS=$(OVERRUN_SE_RESULTS)/6_scan_patch_nets.txt $(OPENROAD) -python -exit -no_init -threads 1 scripts/eco_data.py
+	$${PYTHON_EXE:-python3} scripts/draw_eco.py build/pictures/scan_enable runs/scan_enable_eco.png \
+	  --title "gemv_slice release 1.3.1, hold ECO on scan_en on the release 1.3 layout"

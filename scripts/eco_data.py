@@ -76,6 +76,11 @@ with open(os.path.join(out_dir, "nets.tsv"), "w") as handle:
             box = iterm.getInst().getBBox()
             point = ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
             points.insert(0, point) if iterm.isOutputSignal() else points.append(point)
+        # A port drives the net it takes in, and loads the net it sends out
+        for bterm in net.getBTerms():
+            box = bterm.getBBox()
+            point = ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+            points.insert(0, point) if bterm.getIoType() == "INPUT" else points.append(point)
         for x, y in points[1:]:
             handle.write(f"{name}\t{microns(final, points[0][0])}\t{microns(final, points[0][1])}\t"
                          f"{microns(final, x)}\t{microns(final, y)}\n")
