@@ -346,8 +346,8 @@ register, whose clock moves with the driver of the clock pin. At the budget
 point both read the same slack within 0.03 ps in a trial at SS in ``func``.
 
 The table gives the least and the most model-less-block slack over the
-ports at the three points of the check, from ``make handoff`` in the release
-1.2 run. Every entry lies between -15 and 0 ps.
+ports at the three points of the check, from ``make handoff`` of the release
+1.3 layout in the release 1.3.1 run. Every entry lies between -15 and 0 ps.
 The calibration's own points lie in the same range.
 
 .. table:: Model less block slack at the three points, this guide's models (ps)
@@ -355,18 +355,18 @@ The calibration's own points lie in the same range.
    ======  =====  ===============  ============  ============  ============  ============
    Corner  Mode   Point            In setup      In hold       Out setup     Out hold
    ======  =====  ===============  ============  ============  ============  ============
-   SS      func   ``budget``       -2.0 to -2.0  -2.0 to -2.0  -2.8 to -1.7  -2.5 to -1.7
-   SS      func   ``own_driver``   -3.4 to -2.0  -4.4 to -2.0  -2.8 to -1.7  -2.5 to -1.7
+   SS      func   ``budget``       -2.0 to -2.0  -2.0 to -2.0  -2.7 to -1.7  -2.5 to -1.7
+   SS      func   ``own_driver``   -3.4 to -2.0  -4.4 to -2.0  -2.7 to -1.7  -2.5 to -1.7
    SS      func   ``weak_driver``  -3.8 to -1.8  -2.4 to -0.8  -2.0 to -1.1  -2.8 to -1.9
    SS      shift  ``budget``       -2.0 to -2.0  -2.0 to -2.0  -2.8 to -1.7  -2.5 to -1.7
-   SS      shift  ``own_driver``   -3.5 to -2.0  -4.4 to -2.0  -2.7 to -1.7  -2.5 to -1.7
-   SS      shift  ``weak_driver``  -3.8 to -1.8  -2.4 to -0.8  -2.0 to -1.1  -2.8 to -1.9
+   SS      shift  ``own_driver``   -4.1 to -2.0  -4.4 to -2.0  -2.7 to -1.7  -2.5 to -1.7
+   SS      shift  ``weak_driver``  -3.8 to -1.8  -2.4 to -0.8  -1.9 to -1.1  -2.8 to -1.9
    TT      func   ``budget``       -2.0 to -2.0  -2.0 to -2.0  -2.2 to -1.9  -2.1 to -1.9
    TT      func   ``own_driver``   -2.4 to -2.0  -3.6 to -2.0  -2.2 to -1.9  -2.1 to -1.9
    TT      func   ``weak_driver``  -2.4 to -1.7  -2.6 to -1.3  -2.3 to -1.7  -2.3 to -1.7
    TT      shift  ``budget``       -2.0 to -2.0  -2.0 to -2.0  -2.2 to -1.9  -2.1 to -1.9
    TT      shift  ``own_driver``   -2.4 to -2.0  -3.6 to -2.0  -2.2 to -1.9  -2.1 to -1.9
-   TT      shift  ``weak_driver``  -2.4 to -1.7  -2.6 to -1.3  -2.3 to -1.7  -2.3 to -1.7
+   TT      shift  ``weak_driver``  -2.4 to -1.5  -2.6 to -1.3  -2.3 to -1.7  -2.3 to -1.7
    FF      func   ``budget``       -2.0 to -2.0  -2.0 to -2.0  -2.2 to -1.9  -2.2 to -1.9
    FF      func   ``own_driver``   -2.3 to -2.0  -3.0 to -2.0  -2.2 to -1.9  -2.4 to -1.9
    FF      func   ``weak_driver``  -2.3 to -1.6  -2.6 to -1.8  -2.6 to -1.7  -2.3 to -1.4
@@ -436,115 +436,122 @@ on the inputs (``scan_in[3]``). At TT the largest excess was 22.4, 45.1 and
 12.8 ps less setup slack than the block. After it, every port read the
 block's slack less 1 ps at the budget point, as the tables below give for the
 block's worst port of each budget line. They are written by
-``scripts/port_tables.py`` from the ports files of the release 1.2 views.
+``scripts/port_tables.py`` from the ports files of the release 1.3.1 views of
+the release 1.3 layout, where ``scan_en`` has a line for each clock.
 Sign-off's own figures include the driving cell and are lower on the inputs.
 A timer that keeps only one of two clock-to-output arcs without a ``when``
 condition loses the early arc, and with it up to 65 ps of output hold at SS.
 
-.. table:: Slack at SS, model and block, release 1.2 (ps)
+.. table:: Slack at SS, model and block, release 1.3.1 (ps)
 
-   =====  ===================  ======  =================  ======  ======  ==================  =====  =====
-   Mode   Interface            Budget  Setup port         Model   Block   Hold port           Model  Block
-   =====  ===================  ======  =================  ======  ======  ==================  =====  =====
-   func   activation in        376     ``act_valid``      124.0   126.0   ``act_data[230]``   31.2   33.2
-   func   activation out       376     ``act_ready``      241.2   243.2   ``act_ready``       250.1  252.2
-   func   pass-through in      470     ``pt_in[351]``     175.4   177.4   ``pt_in[208]``      41.5   43.5
-   func   pass-through out     470     ``pt_out[427]``    232.8   234.8   ``pt_out[467]``     66.2   68.2
-   func   code in              470     ``code_data[5]``   176.2   178.2   ``code_data[127]``  45.7   47.7
-   func   code out             470     ``code_credit``    223.8   225.8   ``code_credit``     180.1  182.1
-   func   result in            376     ``res_ready``      44.5    46.5    ``res_ready``       50.9   52.9
-   func   result out           376     ``res_data[9]``    350.5   352.5   ``res_data[37]``    80.2   82.2
-   func   AHB in               900     ``ahb_hsize[2]``   423.2   425.2   ``ahb_hwdata[19]``  28.1   30.1
-   func   AHB out              900     ``ahb_hrdata[5]``  851.8   853.8   ``ahb_hrdata[10]``  93.3   95.3
-   func   scan in              470     ``scan_in[3]``     178.5   180.5   ``scan_in[13]``     5.8    7.8
-   func   scan out             470     ``scan_out[12]``   208.6   210.6   ``scan_out[7]``     74.0   76.1
-   func   scan in (chain 15)   900     ``scan_in[15]``    893.0   895.0   ``scan_in[15]``     75.5   77.5
-   func   scan out (chain 15)  900     ``scan_out[15]``   874.1   876.1   ``scan_out[15]``    133.5  135.5
-   shift  activation in        376     ``act_valid``      9183.0  9185.0  ``act_data[230]``   31.2   33.2
-   shift  activation out       376     ``act_ready``      9300.2  9302.2  ``act_ready``       250.1  252.2
-   shift  pass-through in      470     ``pt_in[351]``     9234.4  9236.4  ``pt_in[208]``      41.5   43.5
-   shift  pass-through out     470     ``pt_out[427]``    9291.8  9293.8  ``pt_out[467]``     66.2   68.2
-   shift  code in              470     ``code_data[5]``   9235.1  9237.1  ``code_data[127]``  45.7   47.7
-   shift  code out             470     ``code_credit``    9282.9  9284.8  ``code_credit``     180.1  182.1
-   shift  result in            376     ``res_ready``      9103.5  9105.5  ``res_ready``       50.9   52.9
-   shift  result out           376     ``res_data[9]``    9409.5  9411.5  ``res_data[37]``    80.2   82.2
-   shift  AHB in               900     ``ahb_hsize[2]``   8423.2  8425.2  ``ahb_hwdata[19]``  28.1   30.1
-   shift  AHB out              900     ``ahb_hrdata[5]``  8851.8  8853.8  ``ahb_hrdata[10]``  93.3   95.3
-   shift  scan in              3000    ``scan_in[3]``     6707.5  6709.5  ``scan_in[13]``     5.8    7.8
-   shift  scan out             3000    ``scan_out[12]``   6737.6  6739.6  ``scan_out[7]``     74.0   76.1
-   shift  scan in (chain 15)   3000    ``scan_in[15]``    6793.0  6795.0  ``scan_in[15]``     75.5   77.5
-   shift  scan out (chain 15)  3000    ``scan_out[15]``   6774.1  6776.1  ``scan_out[15]``    133.5  135.5
-   =====  ===================  ======  =================  ======  ======  ==================  =====  =====
+   =====  ======================  ======  ======================  ======  ======  ======================  =====  =====
+   Mode   Interface               Budget  Setup port              Model   Block   Hold port               Model  Block
+   =====  ======================  ======  ======================  ======  ======  ======================  =====  =====
+   func   activation in           376     ``act_valid``           124.4   126.4   ``act_data[230]``       31.3   33.3
+   func   activation out          376     ``act_ready``           241.1   243.1   ``act_ready``           250.0  252.1
+   func   pass-through in         470     ``pt_in[351]``          175.5   177.5   ``pt_in[208]``          41.6   43.6
+   func   pass-through out        470     ``pt_out[427]``         232.7   234.7   ``pt_out[467]``         66.1   68.1
+   func   code in                 470     ``code_data[5]``        176.6   178.6   ``code_data[127]``      45.4   47.4
+   func   code out                470     ``code_credit``         223.3   225.3   ``code_credit``         180.5  182.5
+   func   result in               376     ``res_ready``           44.6    46.6    ``res_ready``           51.0   53.0
+   func   result out              376     ``res_data[9]``         350.4   352.4   ``res_data[37]``        80.1   82.1
+   func   AHB in                  900     ``ahb_hsize[2]``        423.2   425.2   ``ahb_hwdata[19]``      28.1   30.1
+   func   AHB out                 900     ``ahb_hrdata[5]``       851.8   853.8   ``ahb_hrdata[10]``      93.3   95.3
+   func   scan in                 470     ``scan_in[3]``          178.2   180.2   ``scan_in[13]``         5.9    7.9
+   func   scan out                470     ``scan_out[12]``        208.5   210.5   ``scan_out[7]``         73.9   76.0
+   func   scan in (chain 15)      900     ``scan_in[15]``         893.0   895.0   ``scan_in[15]``         75.5   77.5
+   func   scan out (chain 15)     900     ``scan_out[15]``        874.1   876.1   ``scan_out[15]``        133.5  135.5
+   shift  activation in           376     ``act_valid``           9183.4  9185.4  ``act_data[230]``       31.3   33.3
+   shift  activation out          376     ``act_ready``           9300.1  9302.1  ``act_ready``           250.0  252.1
+   shift  pass-through in         470     ``pt_in[351]``          9234.5  9236.5  ``pt_in[208]``          41.6   43.6
+   shift  pass-through out        470     ``pt_out[427]``         9291.7  9293.7  ``pt_out[467]``         66.1   68.1
+   shift  code in                 470     ``code_data[5]``        9235.6  9237.6  ``code_data[127]``      45.4   47.4
+   shift  code out                470     ``code_credit``         9282.3  9284.3  ``code_credit``         180.5  182.5
+   shift  result in               376     ``res_ready``           9103.6  9105.6  ``res_ready``           51.0   53.0
+   shift  result out              376     ``res_data[9]``         9409.4  9411.4  ``res_data[37]``        80.1   82.1
+   shift  AHB in                  900     ``ahb_hsize[2]``        8423.2  8425.2  ``ahb_hwdata[19]``      28.1   30.1
+   shift  AHB out                 900     ``ahb_hrdata[5]``       8851.8  8853.8  ``ahb_hrdata[10]``      93.3   95.3
+   shift  scan in                 3000    ``scan_in[3]``          6707.2  6709.2  ``scan_in[13]``         5.9    7.9
+   shift  scan out                3000    ``scan_out[12]``        6737.5  6739.5  ``scan_out[7]``         73.9   76.0
+   shift  scan in (chain 15)      3000    ``scan_in[15]``         6793.0  6795.0  ``scan_in[15]``         75.5   77.5
+   shift  scan out (chain 15)     3000    ``scan_out[15]``        6774.1  6776.1  ``scan_out[15]``        133.5  135.5
+   shift  scan enable             3000    ``scan_en@core_clk``    3900.9  3902.9  ``scan_en@core_clk``    72.0   74.0
+   shift  scan enable (chain 15)  3000    ``scan_en@fabric_clk``  6118.2  6120.2  ``scan_en@fabric_clk``  104.2  106.2
+   =====  ======================  ======  ======================  ======  ======  ======================  =====  =====
 
-.. table:: Slack at TT, model and block, release 1.2 (ps)
+.. table:: Slack at TT, model and block, release 1.3.1 (ps)
 
-   =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
-   Mode   Interface            Budget  Setup port          Model   Block   Hold port           Model  Block
-   =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
-   func   activation in        376     ``act_valid``       232.9   234.9   ``act_data[508]``   21.5   23.5
-   func   activation out       376     ``act_ready``       333.6   335.6   ``act_ready``       165.3  167.3
-   func   pass-through in      470     ``pt_in[351]``      259.4   261.4   ``pt_in[208]``      27.1   29.1
-   func   pass-through out     470     ``pt_out[427]``     295.5   297.5   ``pt_out[68]``      40.8   42.8
-   func   code in              470     ``code_data[5]``    260.9   262.9   ``code_data[127]``  30.9   32.9
-   func   code out             470     ``code_credit``     297.5   299.5   ``code_credit``     116.2  118.2
-   func   result in            376     ``res_ready``       179.5   181.5   ``res_ready``       30.9   32.9
-   func   result out           376     ``res_data[9]``     402.9   404.9   ``res_data[37]``    56.3   58.3
-   func   AHB in               900     ``ahb_hsize[2]``    607.8   609.8   ``ahb_hwdata[19]``  15.8   17.8
-   func   AHB out              900     ``ahb_hrdata[31]``  911.3   913.3   ``ahb_hrdata[10]``  62.4   64.4
-   func   scan in              470     ``scan_in[0]``      256.0   258.0   ``scan_in[13]``     14.1   16.1
-   func   scan out             470     ``scan_out[12]``    270.5   272.5   ``scan_out[7]``     52.0   54.0
-   func   scan in (chain 15)   900     ``scan_in[15]``     937.3   939.3   ``scan_in[15]``     48.4   50.4
-   func   scan out (chain 15)  900     ``scan_out[15]``    925.6   927.7   ``scan_out[15]``    90.2   92.2
-   shift  activation in        376     ``act_valid``       9291.9  9293.9  ``act_data[508]``   21.5   23.5
-   shift  activation out       376     ``act_ready``       9392.6  9394.6  ``act_ready``       165.3  167.3
-   shift  pass-through in      470     ``pt_in[351]``      9318.4  9320.4  ``pt_in[208]``      27.1   29.1
-   shift  pass-through out     470     ``pt_out[427]``     9354.5  9356.5  ``pt_out[68]``      40.8   42.8
-   shift  code in              470     ``code_data[5]``    9319.9  9321.9  ``code_data[127]``  30.9   32.9
-   shift  code out             470     ``code_credit``     9356.5  9358.5  ``code_credit``     116.2  118.2
-   shift  result in            376     ``res_ready``       9238.5  9240.5  ``res_ready``       30.9   32.9
-   shift  result out           376     ``res_data[9]``     9461.9  9463.9  ``res_data[37]``    56.3   58.3
-   shift  AHB in               900     ``ahb_hsize[2]``    8607.8  8609.8  ``ahb_hwdata[19]``  15.8   17.8
-   shift  AHB out              900     ``ahb_hrdata[31]``  8911.3  8913.3  ``ahb_hrdata[10]``  62.4   64.4
-   shift  scan in              3000    ``scan_in[0]``      6785.0  6787.0  ``scan_in[13]``     14.1   16.1
-   shift  scan out             3000    ``scan_out[12]``    6799.5  6801.5  ``scan_out[7]``     52.0   54.0
-   shift  scan in (chain 15)   3000    ``scan_in[15]``     6837.3  6839.3  ``scan_in[15]``     48.4   50.4
-   shift  scan out (chain 15)  3000    ``scan_out[15]``    6825.6  6827.7  ``scan_out[15]``    90.2   92.2
-   =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
+   =====  ======================  ======  ======================  ======  ======  ======================  =====  =====
+   Mode   Interface               Budget  Setup port              Model   Block   Hold port               Model  Block
+   =====  ======================  ======  ======================  ======  ======  ======================  =====  =====
+   func   activation in           376     ``act_valid``           233.1   235.1   ``act_data[508]``       21.5   23.5
+   func   activation out          376     ``act_ready``           333.6   335.6   ``act_ready``           165.3  167.3
+   func   pass-through in         470     ``pt_in[351]``          259.4   261.4   ``pt_in[208]``          27.1   29.1
+   func   pass-through out        470     ``pt_out[427]``         295.5   297.5   ``pt_out[68]``          41.0   43.1
+   func   code in                 470     ``code_data[5]``        261.2   263.2   ``code_data[127]``      30.6   32.6
+   func   code out                470     ``code_credit``         297.2   299.2   ``code_credit``         116.5  118.5
+   func   result in               376     ``res_ready``           179.5   181.5   ``res_ready``           30.9   32.9
+   func   result out              376     ``res_data[9]``         402.9   404.9   ``res_data[37]``        56.3   58.3
+   func   AHB in                  900     ``ahb_hsize[2]``        607.8   609.8   ``ahb_hwdata[19]``      15.8   17.8
+   func   AHB out                 900     ``ahb_hrdata[31]``      911.3   913.3   ``ahb_hrdata[10]``      62.4   64.4
+   func   scan in                 470     ``scan_in[0]``          256.0   258.0   ``scan_in[13]``         14.1   16.1
+   func   scan out                470     ``scan_out[12]``        270.5   272.5   ``scan_out[7]``         52.0   54.0
+   func   scan in (chain 15)      900     ``scan_in[15]``         937.3   939.3   ``scan_in[15]``         48.4   50.4
+   func   scan out (chain 15)     900     ``scan_out[15]``        925.6   927.7   ``scan_out[15]``        90.2   92.2
+   shift  activation in           376     ``act_valid``           9292.1  9294.1  ``act_data[508]``       21.5   23.5
+   shift  activation out          376     ``act_ready``           9392.6  9394.6  ``act_ready``           165.3  167.3
+   shift  pass-through in         470     ``pt_in[351]``          9318.4  9320.4  ``pt_in[208]``          27.1   29.1
+   shift  pass-through out        470     ``pt_out[427]``         9354.5  9356.5  ``pt_out[68]``          41.0   43.1
+   shift  code in                 470     ``code_data[5]``        9320.2  9322.2  ``code_data[127]``      30.6   32.6
+   shift  code out                470     ``code_credit``         9356.2  9358.2  ``code_credit``         116.5  118.5
+   shift  result in               376     ``res_ready``           9238.5  9240.5  ``res_ready``           30.9   32.9
+   shift  result out              376     ``res_data[9]``         9461.9  9463.9  ``res_data[37]``        56.3   58.3
+   shift  AHB in                  900     ``ahb_hsize[2]``        8607.8  8609.8  ``ahb_hwdata[19]``      15.8   17.8
+   shift  AHB out                 900     ``ahb_hrdata[31]``      8911.3  8913.3  ``ahb_hrdata[10]``      62.4   64.4
+   shift  scan in                 3000    ``scan_in[0]``          6785.0  6787.0  ``scan_in[13]``         14.1   16.1
+   shift  scan out                3000    ``scan_out[12]``        6799.5  6801.5  ``scan_out[7]``         52.0   54.0
+   shift  scan in (chain 15)      3000    ``scan_in[15]``         6837.3  6839.3  ``scan_in[15]``         48.4   50.4
+   shift  scan out (chain 15)     3000    ``scan_out[15]``        6825.6  6827.7  ``scan_out[15]``        90.2   92.2
+   shift  scan enable             3000    ``scan_en@core_clk``    4697.0  4699.0  ``scan_en@core_clk``    39.5   41.5
+   shift  scan enable (chain 15)  3000    ``scan_en@fabric_clk``  6339.3  6341.3  ``scan_en@fabric_clk``  71.6   73.6
+   =====  ======================  ======  ======================  ======  ======  ======================  =====  =====
 
-.. table:: Slack at FF, model and block, release 1.2 (ps)
+.. table:: Slack at FF, model and block, release 1.3.1 (ps)
 
-   =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
-   Mode   Interface            Budget  Setup port          Model   Block   Hold port           Model  Block
-   =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
-   func   activation in        376     ``act_valid``       290.8   292.8   ``act_data[508]``   10.3   12.3
-   func   activation out       376     ``act_ready``       390.5   392.5   ``act_ready``       118.1  120.1
-   func   pass-through in      470     ``pt_in[351]``      301.2   303.2   ``pt_in[192]``      12.6   14.6
-   func   pass-through out     470     ``pt_out[427]``     331.1   333.1   ``pt_out[186]``     28.0   30.0
-   func   code in              470     ``code_data[43]``   302.1   304.1   ``code_data[0]``    16.9   18.9
-   func   code out             470     ``code_credit``     343.0   345.0   ``code_credit``     80.7   82.8
-   func   result in            376     ``res_ready``       240.4   242.4   ``res_ready``       14.1   16.1
-   func   result out           376     ``res_data[9]``     435.5   437.5   ``res_data[37]``    45.5   47.5
-   func   AHB in               900     ``ahb_hsize[2]``    708.9   710.9   ``ahb_hwdata[19]``  7.7    9.7
-   func   AHB out              900     ``ahb_hrdata[31]``  943.5   945.5   ``ahb_hrdata[10]``  43.9   46.0
-   func   scan in              470     ``scan_in[0]``      297.8   299.8   ``scan_in[11]``     12.0   14.0
-   func   scan out             470     ``scan_out[12]``    305.7   307.7   ``scan_out[4]``     38.2   40.2
-   func   scan in (chain 15)   900     ``scan_in[15]``     960.9   962.9   ``scan_in[15]``     32.4   34.4
-   func   scan out (chain 15)  900     ``scan_out[15]``    954.7   956.7   ``scan_out[15]``    63.7   65.7
-   shift  activation in        376     ``act_valid``       9349.8  9351.8  ``act_data[508]``   10.3   12.3
-   shift  activation out       376     ``act_ready``       9449.5  9451.5  ``act_ready``       118.1  120.1
-   shift  pass-through in      470     ``pt_in[351]``      9360.2  9362.2  ``pt_in[192]``      12.6   14.6
-   shift  pass-through out     470     ``pt_out[427]``     9390.1  9392.1  ``pt_out[186]``     28.0   30.0
-   shift  code in              470     ``code_data[43]``   9361.1  9363.1  ``code_data[0]``    16.9   18.9
-   shift  code out             470     ``code_credit``     9402.0  9404.0  ``code_credit``     80.7   82.8
-   shift  result in            376     ``res_ready``       9299.4  9301.4  ``res_ready``       14.1   16.1
-   shift  result out           376     ``res_data[9]``     9494.5  9496.5  ``res_data[37]``    45.5   47.5
-   shift  AHB in               900     ``ahb_hsize[2]``    8708.9  8710.9  ``ahb_hwdata[19]``  7.7    9.7
-   shift  AHB out              900     ``ahb_hrdata[31]``  8943.5  8945.5  ``ahb_hrdata[10]``  43.9   46.0
-   shift  scan in              3000    ``scan_in[0]``      6826.8  6828.8  ``scan_in[11]``     12.0   14.0
-   shift  scan out             3000    ``scan_out[12]``    6834.7  6836.7  ``scan_out[4]``     38.2   40.2
-   shift  scan in (chain 15)   3000    ``scan_in[15]``     6860.9  6862.9  ``scan_in[15]``     32.4   34.4
-   shift  scan out (chain 15)  3000    ``scan_out[15]``    6854.7  6856.7  ``scan_out[15]``    63.7   65.7
-   =====  ===================  ======  ==================  ======  ======  ==================  =====  =====
+   =====  ======================  ======  ======================  ======  ======  ======================  =====  =====
+   Mode   Interface               Budget  Setup port              Model   Block   Hold port               Model  Block
+   =====  ======================  ======  ======================  ======  ======  ======================  =====  =====
+   func   activation in           376     ``act_valid``           292.7   294.7   ``act_data[508]``       12.3   14.3
+   func   activation out          376     ``act_ready``           388.5   390.5   ``act_ready``           116.1  118.1
+   func   pass-through in         470     ``pt_in[351]``          303.2   305.2   ``pt_in[192]``          14.6   16.6
+   func   pass-through out        470     ``pt_out[427]``         329.1   331.1   ``pt_out[186]``         26.2   28.2
+   func   code in                 470     ``code_data[43]``       304.3   306.3   ``code_data[0]``        18.7   20.7
+   func   code out                470     ``code_credit``         340.7   342.7   ``code_credit``         79.0   81.0
+   func   result in               376     ``res_ready``           242.4   244.4   ``res_ready``           16.1   18.1
+   func   result out              376     ``res_data[9]``         433.5   435.5   ``res_data[37]``        43.5   45.5
+   func   AHB in                  900     ``ahb_hsize[2]``        708.9   710.9   ``ahb_hwdata[19]``      7.7    9.7
+   func   AHB out                 900     ``ahb_hrdata[31]``      943.5   945.5   ``ahb_hrdata[10]``      43.9   46.0
+   func   scan in                 470     ``scan_in[0]``          299.8   301.8   ``scan_in[11]``         14.0   16.0
+   func   scan out                470     ``scan_out[12]``        303.7   305.7   ``scan_out[4]``         36.4   38.4
+   func   scan in (chain 15)      900     ``scan_in[15]``         960.9   962.9   ``scan_in[15]``         32.4   34.4
+   func   scan out (chain 15)     900     ``scan_out[15]``        954.7   956.7   ``scan_out[15]``        63.7   65.7
+   shift  activation in           376     ``act_valid``           9351.7  9353.7  ``act_data[508]``       12.3   14.3
+   shift  activation out          376     ``act_ready``           9447.5  9449.5  ``act_ready``           116.1  118.1
+   shift  pass-through in         470     ``pt_in[351]``          9362.2  9364.2  ``pt_in[192]``          14.6   16.6
+   shift  pass-through out        470     ``pt_out[427]``         9388.1  9390.1  ``pt_out[186]``         26.2   28.2
+   shift  code in                 470     ``code_data[43]``       9363.3  9365.3  ``code_data[0]``        18.7   20.7
+   shift  code out                470     ``code_credit``         9399.7  9401.7  ``code_credit``         79.0   81.0
+   shift  result in               376     ``res_ready``           9301.4  9303.4  ``res_ready``           16.1   18.1
+   shift  result out              376     ``res_data[9]``         9492.5  9494.5  ``res_data[37]``        43.5   45.5
+   shift  AHB in                  900     ``ahb_hsize[2]``        8708.9  8710.9  ``ahb_hwdata[19]``      7.7    9.7
+   shift  AHB out                 900     ``ahb_hrdata[31]``      8943.5  8945.5  ``ahb_hrdata[10]``      43.9   46.0
+   shift  scan in                 3000    ``scan_in[0]``          6828.8  6830.8  ``scan_in[11]``         14.0   16.0
+   shift  scan out                3000    ``scan_out[12]``        6832.7  6834.7  ``scan_out[4]``         36.4   38.4
+   shift  scan in (chain 15)      3000    ``scan_in[15]``         6860.9  6862.9  ``scan_in[15]``         32.4   34.4
+   shift  scan out (chain 15)     3000    ``scan_out[15]``        6854.7  6856.7  ``scan_out[15]``        63.7   65.7
+   shift  scan enable             3000    ``scan_en@core_clk``    5067.7  5069.7  ``scan_en@core_clk``    22.4   24.4
+   shift  scan enable (chain 15)  3000    ``scan_en@fabric_clk``  6459.4  6461.4  ``scan_en@fabric_clk``  53.9   55.9
+   =====  ======================  ======  ======================  ======  ======  ======================  =====  =====
 
 Resets
 ======

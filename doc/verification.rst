@@ -538,6 +538,14 @@ layout with the three new flops in chain 3. ``signoff run --release`` on the
 ECO configuration ends in SIGNOFF PASS with 31 checks, the lock included, and
 all eleven faults caught.
 
+Release 1.3.1 times ``scan_en`` in ``shift`` and adds one delay cell ahead of
+its buffer on both layouts (record: Release 1.3.1). Sign-off's ``shift``
+timing now checks setup and hold at all 12,473 scan and test enables, where it
+checked none before, and both configurations end in SIGNOFF PASS, the
+``gemv_slice`` configuration with ``frozen`` against the ECO stage's database.
+``signoff run --release`` on the ECO configuration ends in SIGNOFF PASS with 31
+checks, the lock included, and all eleven faults caught.
+
 Not verified yet
 ================
 

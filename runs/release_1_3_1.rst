@@ -43,14 +43,63 @@ Targets).
    code_overrun ECO (beside the release 1.2 stages'     15.8      29.9
    end)
    hold ECO on ``scan_en``, release 1.2 layout          8.5       none
-   hold ECO on ``scan_en``, release 1.3 layout          @@        none
+   hold ECO on ``scan_en``, release 1.3 layout          8.3       none
    ===================================================  ========  ===========
 
 ``make scan-enable-eco THREADS=4 LAYOUT_THREADS=12`` ran at aa58c22 from 15:55,
 beside the code_overrun ECO, since its stage needs only the ECO stage's
 database. The two halves of ``make signoff`` then ran in the same clone, each
 as soon as its layout was there: ``make signoff-base`` from 16:03 and ``make
-overrun-signoff`` from 16:10, both with ``SIGNOFF_ARGS=--record``. @@
+overrun-signoff`` from 16:10 (the hold ECO on the release 1.3 layout first),
+both with ``SIGNOFF_ARGS=--record``.
+
+The first sign-off of ``gemv_slice`` failed ``crossings`` (section Not done
+and weaknesses) and was stopped; with the reset entry mended (b20ed87) it ran
+again, 16:31 to 16:59::
+
+    SIGNOFF PASS gemv_slice: 30 passed; not applicable: antenna, rebuilt, levels, record
+    figures: ... setup_slack_ns=0.025901 hold_slack_ns=0.004581 timed_endpoints=65785 exceptions=19 excepted_endpoints=37755 max_delays_ns=12.941
+
+The first sign-off of ``gemv_slice_overrun`` ended in SIGNOFF FAIL on
+``faults`` alone: three faults read a database that sign-off does not copy
+for a fault (the release 1.3 layout before the hold ECO, not the
+configuration's block), and the clean run of ``moved_model_arc`` failed on the
+2.0 ps of ``scan_en``'s arc (section Targets). With both mended (1df97da) it
+ran again, 17:26 to 17:52::
+
+    SIGNOFF PASS gemv_slice_overrun: 30 passed; not applicable: antenna, rebuilt, levels, record
+    figures: ... setup_slack_ns=0.02568 hold_slack_ns=0.006074 timed_endpoints=65800 exceptions=19 excepted_endpoints=37764 max_delays_ns=12.941
+
+The project's scripts passed on both layouts (the scan shift simulation of
+all 16 chains, 176 s and 136 s, chain 3 with 826 flops on the release 1.3
+layout; the four-state check; the Vt count, 0% SLVT of 83,365 and 83,405
+cells; the floorplan and scan check on the placed and the tree stage's
+database; the clock-tree report; the hold cells; ``make check-views`` with
+every model within -4.4 to -0.8 ps of the block at 187,272 port rows; ``make
+overrun-touched``), except ``make setup-path-holds`` on the release 1.3
+layout, as in release 1.3, and the comparison of the two layouts' views in
+``make overrun-check-views`` (section Targets).
+
+``signoff run signoff/gemv_slice_overrun.toml --release -j 8`` then ran on the
+same layout in the same clone, 17:31 to 18:01, beside that second sign-off,
+whose figures its record check read::
+
+    PASS  faults       11 of 11 items passed, 291 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS gemv_slice_overrun: 31 passed; not applicable: antenna, rebuilt, levels
+
+CI: ``.ci/run`` with an empty ``HOME`` and ``THREADS=4`` passed in a clean
+clone of 27dd83d in 9 min 20 s, beside the ``--release`` run.
+
+``scripts/check_views.py`` now asks the ``shift`` models for setup and hold
+arcs on ``scan_en``: on a copy of the release 1.3 layout's views with the
+``scan_en`` arcs taken out of the FF ``shift`` model it failed with ``fast
+shift Liberty input scan_en lacks a setup or a hold arc``.
+
+The exceptions grew from 18 to 19 (the case analysis out, the two bounds of
+``scan_en``'s crossing arrivals in), and the endpoints that they cover from
+336 to 37,755: the other clock's arrival of ``scan_en`` reaches every scan and
+test enable, under those bounds and under the crossings' dropped hold.
 
 scan_en in shift, before and after
 ----------------------------------
@@ -62,7 +111,7 @@ sign-off's own endpoint table (``timing/MODE/CORNER/sta.tsv``), endpoints on
 an ``SE`` pin, which are the scan enables of 12,433 scan flops and the test
 enables of 40 clock gates:
 
-.. table:: Sign-off's checks on SE pins, both corners alike
+.. table:: Sign-off's checks on SE pins, at SS, TT and FF alike
 
    ======  =====================  ======================  ===========================
    Mode    Before                 After                   Worst after, SS / FF
@@ -103,22 +152,26 @@ Hold ECO on scan_en
    Figure                                 release 1.2       release 1.3
                                           layout            layout
    =====================================  ================  ================
-   hold of ``scan_en``'s paths at start,  -1.58 / -15.57    -1.58 / -15.57
+   hold of ``scan_en``'s paths at start,  -1.58 / -15.57    -1.57 / -15.56
    SS / FF (ps)
    delay cells (``HB4xp67``)              1                 1
-   estimate with the cell, new nets       +71.70 / +21.13   +71.70 / +21.14
+   estimate with the cell, new nets       +71.70 / +21.13   +71.71 / +21.14
    unextracted
    after routing, the check step          +74.50 / +22.47   +74.51 / +22.48
    nets routed, held nets taken up        2, 0              2, 0
-   routing step                           89.4 s            @@
+   routing step                           89.4 s            72.9 s
    =====================================  ================  ================
 
-The cell stands next to the port, between it and ``input1225``. Every held
-net's wiring was checked equal after the routing step.
+The cell stands next to the port, between it and ``input1225``
+(``runs/scan_enable_eco.png``, drawn by ``make scan-enable-picture``). Every
+held net's wiring was checked equal after the routing step, and the routing
+step left no violation. ``frozen`` of ``gemv_slice`` reads 1 cell added, none
+removed, resized or moved, and 2 nets rerouted against the ECO stage's
+database.
 
 A trial on the final database before the ECO stage, the same script in a
-scratch variant, read -15.11 / -1.13 ps at the start and +22.91 / +74.92 ps
-with one cell after routing (66 s), and its views were built at FF to check
+scratch variant, read -1.13 / -15.11 ps (SS / FF) at the start and +74.92 /
++22.91 ps with one cell after routing (66 s), and its views were built at FF to check
 the per-clock arcs of ``scan_en``: every port of the calibrated ``shift``
 model within -3.1 to -1.4 ps of the block at all 17 points.
 
@@ -127,7 +180,7 @@ The stage runner
 
 ``scripts/stage_inputs.py`` adds to each stage's inputs every file that its
 scripts source, to the end, so ``flow/port_registers.tcl`` (sourced by the
-global-place and tree stages' scripts) and the sign-off SDC helper
+global-place and tree stages' scripts) and the sign-off SDC procedures
 ``/opt/signoff/sdc.tcl`` are hashed. ``ASAP7_USE_VT`` and the tools' versions
 join the common settings, and the ECO stages hash ``ECO_HOLD_MARGIN``,
 ``ECO_ROUTE_ITERATIONS`` and ``OVERRUN_KEEP_BUFFERS``. A stage runs again
@@ -146,7 +199,45 @@ At 5ed4efc the global-place and tree stages' lists did not name
 Targets
 -------
 
-@@
+No new targets were set. Release 1.3's targets on the release 1.3 layout
+after the hold ECO, and the checks that this release adds:
+
+.. table:: Release 1.3.1 against release 1.3
+
+   =============================================  ====================  =====================================
+   Figure                                         Release 1.3           Release 1.3.1
+   =============================================  ====================  =====================================
+   scan and test enables with setup and hold in   0                     12,473 (12,476 on the release 1.3
+   sign-off's ``shift`` timing, SS, TT and FF                           layout)
+   hold of ``scan_en``'s paths, SS / TT / FF      not timed             +75.5 / +40.4 / +23.4 ps (+75.3 /
+                                                                        +40.7 / +23.0 on the release 1.3
+                                                                        layout)
+   ``gemv_slice`` sign-off                        SIGNOFF PASS          SIGNOFF PASS, 30 checks; ``frozen``:
+                                                                        1 cell added, 2 nets rerouted
+   ``gemv_slice_overrun`` sign-off                SIGNOFF PASS,         SIGNOFF PASS, 30 checks; ``--release``
+                                                                        31 checks
+                                                  ``--release`` 31
+   cells added / removed / moved, nets rerouted   43 / 3 / 0, 174       44 / 3 / 0, 176 (one delay cell, two
+   against release 1.2                                                  nets): met (at most 100 and 300)
+   setup at SS, ``func``                          +25.68 ps             +25.68 ps (at least +25.9): missed,
+                                                                        as in release 1.3
+   touched paths, setup at SS                     +33.3 ps              +33.3 ps: met
+   hold at FF, both modes                         +6.07 ps              +6.07 ps: met
+   hold cells ahead of a branch point on the      1                     1: missed, as in release 1.3
+   100 worst setup paths
+   register skew, port registers, power, IR       83.8 ps, 29.87 ps,    83.8 ps, 29.88 ps (``func``), 60.05
+                                                  60.05 mW, 2.20%       mW, 2.20%: met
+   models against the block, 17 points            -4.4 to -0.8 ps       -4.4 to -0.8 ps: met
+   every Liberty table of the release 1.3         within 0.90 ps        within 0.90 ps, but the FF ``shift``
+   layout against the release 1.2 layout's                              setup arc of ``scan_en`` 2.0 ps:
+                                                                        missed
+   ``make signoff``, both configurations          6 h 17 min            4 h 40 min in separate commands
+                                                                        (at most 5 h 15): met
+   =============================================  ====================  =====================================
+
+The ``scan_en`` arc differs because the three new flops of ``code_overrun``
+hang on ``scan_en``'s tree, which no view timed before this release; it
+stands in ``signoff/pending`` as ``compare_views_scan_en``.
 
 Not done and weaknesses
 -----------------------
@@ -159,6 +250,15 @@ Not done and weaknesses
   so no repair step of the flow sees its pins; the hold ECO mends them after
   the layout. The ECO's check step times SS and FF, not TT; sign-off times
   all three.
+* ``signoff run --release`` was not run on the ``gemv_slice``
+  configuration; release 1.2's ``--release`` run stands for it, with the
+  constraints of that release.
+* The count before the change was made on the release 1.2 layout with release
+  1.3's constraints, in a worktree of 5ed4efc, with ``--only
+  slack,constrained``, not in a full sign-off run.
+* The new shift models have two setup and two hold arcs on ``scan_en``, one to
+  each clock; ``make check-views`` checks that each kind is there, not that
+  each clock has one.
 * The first sign-off of ``gemv_slice`` with the new constraints failed
   ``crossings``: in ``shift`` the resets now reach their synchronizers' data
   pins, and the reset entry named ``func`` alone. The entry now names both

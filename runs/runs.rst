@@ -69,3 +69,8 @@ Records:
   around held wiring and the method's trials, the touched paths' slacks, the
   stage times, the targets against release 1.2 and those that it missed.
   ``signoff.csv`` now holds the ECO configuration's figures as well.
+* ``release_1_3_1.rst`` is release 1.3.1: ``scan_en`` timed in ``shift``, its
+  scan and test enables counted in sign-off's timing before and after, the
+  hold ECO on ``scan_en`` on both layouts, the stage runner's inputs shown
+  running a stage again, the stage times and the targets. ``signoff.csv`` now
+  holds both configurations' figures from that run.

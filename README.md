@@ -23,7 +23,11 @@ Both configurations pass sign-off on the release 1.3.1 layouts, built in one
 clone from an empty `build/` (record *Release 1.3.1* in `runs/`): `signoff
 run signoff/gemv_slice.toml` ends in **SIGNOFF PASS** (30 checks passed, the
 lock and `frozen` included, 11 of 11 faults caught) on the release 1.2 layout
-with the cell, and `signoff run signoff/gemv_slice_overrun.toml` @@. The
+with the cell, and `signoff run signoff/gemv_slice_overrun.toml` ends in
+**SIGNOFF PASS** (30 checks, `frozen`, `equiv` and `rtl` included, 10 of 10
+faults caught) on the release 1.3 layout with the cell, and with `--release`
+on the same layout in **SIGNOFF PASS** (31 checks, the lock included, none
+open, 11 of 11 faults and 16 of 16 record figures). The
 `core_clk` tree and the worst setup path of release 1.2 are drawn in
 `runs/clock_tree.png` and `runs/worst_setup_path.png`.
 
@@ -77,6 +81,12 @@ operating points, among them the block's own `BUFx4` drivers and `BUFx2`
 drivers with twice the loads, which the calibration never used
 (doc/integration.rst).
 
+Release 1.3.1 times `scan_en` in `shift`, so that every scan enable and
+clock-gate test enable has setup and hold there, and meets its hold with one
+delay cell (section Release 1.3.1). The project's constraint check no longer
+excuses the registers behind the clock gates in `shift`, and the stage runner
+hashes every file and setting that a stage reads.
+
 Open, none of them a sign-off limit. Each missed target is listed in
 `signoff/pending` as the project's own row with its best figure:
 
@@ -87,8 +97,8 @@ Open, none of them a sign-off limit. Each missed target is listed in
   are clocked up to 30 ps after it, so `act_data`, `pt_in` and `code_data`
   each need their own delay. Clocking the input port registers early within
   the port-register window was not tried (record *Release 1.2*).
-* 83,364 placed cells against 83,000, and against the specification's
-  original estimate of 52,000. The hold cells above set the gap. The rotation
+* 83,365 placed cells (83,364 before the hold ECO on `scan_en`) against
+  83,000, and against the specification's original estimate of 52,000. The hold cells above set the gap. The rotation
   unit alone maps to about 38,000 cells.
 * Setup slack +25.9 ps at SS against the +27.1 ps of release 1.1. The worst
   paths run from `res_ready` to `u_result_queue.res_data`, where the input's
@@ -166,10 +176,21 @@ Build time). Figures from the release 1.3.1 run (record *Release 1.3.1*):
 | setup of `scan_en`'s paths at SS | not timed | +3.88 ns |
 | hold ECO on `scan_en`: cells added / moved / nets rerouted | none | 1 / 0 / 2 on each layout (`frozen` of `gemv_slice`) |
 | `signoff run signoff/gemv_slice.toml` | SIGNOFF PASS (release 1.2) | SIGNOFF PASS, 30 checks, `frozen` included |
-| `signoff run signoff/gemv_slice_overrun.toml` | SIGNOFF PASS, `--release` 31 checks | @@ |
-| setup at SS, `func`, release 1.3 layout | +25.68 ps | @@ |
-| hold at FF, both modes, release 1.3 layout | +6.07 ps | @@ |
-| `make signoff`, both configurations, from an empty `build/` | 6 h 17 min | @@ |
+| `signoff run signoff/gemv_slice_overrun.toml` | SIGNOFF PASS, `--release` 31 checks | SIGNOFF PASS, 30 checks, `frozen`, `equiv` and `rtl` included; `--release` SIGNOFF PASS, 31 checks, 11 of 11 faults, 16 of 16 record figures |
+| `frozen` of `gemv_slice_overrun` against release 1.2: cells added / removed / moved, nets rerouted | 43 / 3 / 0, 174 | 44 / 3 / 0, 176 |
+| release 1.3 layout: setup at SS in `func`, hold at FF in both modes, register skew, power, IR drop | +25.68 ps, +6.07 ps, 83.8 ps, 60.05 mW, 2.20% | the same |
+| touched paths of `code_overrun`: setup at SS, hold at FF in `func` and `shift` | +33.3, +14.4 and +16.4 ps | +33.3, +14.4 and +14.4 ps (`shift` now times the functional inputs of the scan flops too) |
+| timing models against the block, 17 points, both configurations | -4.4 to -0.8 ps | -4.4 to -0.8 ps at 187,272 port rows, among them `scan_en`'s row for each clock in `shift` |
+| `make signoff`, both configurations, from an empty `build/` | 6 h 17 min | 4 h 40 min as separate commands in one clone, each sign-off run twice (section Build time): met against 5 h 15 |
+| CI | 20 min 30 s | 9 min 20 s in a clean clone of 27dd83d with an empty `HOME`, beside the `--release` run |
+
+![The hold ECO on scan_en on the release 1.3 layout](runs/scan_enable_eco.png)
+
+`make overrun-signoff` still fails `make setup-path-holds` on the release 1.3
+layout, as in release 1.3, and now also `make overrun-check-views`: the
+comparison of the two layouts' views finds the `scan_en` setup arc of the FF
+`shift` model 2.0 ps apart, over its 1 ps, since the three new flops of
+`code_overrun` hang on `scan_en`'s tree. Both stand in `signoff/pending`.
 
 ## Releases
 
@@ -180,6 +201,7 @@ Build time). Figures from the release 1.3.1 run (record *Release 1.3.1*):
 | 1.1 | cea9cc7 | cea9cc7, one `make signoff` from an empty `build/` | balanced clock tree, routing stage without the discarded ECO pass, setup sizing in the ECO stage; register skew 90.5 ps, power 61.2 mW | `git checkout cea9cc7`, then `make signoff` from an empty `build/` |
 | 1.2 | 222e885 | one `make signoff` from an empty `build/` in one clone, moved from e3d393c to 222e885 during detailed routing, so that the ECO stage, the views and sign-off ran at 222e885; the inputs of synthesis to the final database are equal at both | scan chains restitched on the built tree, hold repaired at global route only and at the endpoints first, no dummy clock loads, hold cells ahead of branch points taken out in the ECO stage, timing models as tables checked at 17 operating points; 5,146 hold cells, 83,364 placed cells, power 60.0 mW | `git checkout 222e885`, then `make signoff` from an empty `build/` |
 | 1.3 | e699e98 | the layout of 1.2, rebuilt from an empty `build/` in a fresh clone of 0940083 and equal to it (GDS digest a58bde4e...), then the ECO stage at e699e98 in the same clone | `code_overrun` (`STATUS` bit 10) as a functional ECO on the 1.2 layout: 43 cells added, 3 removed, none moved, 174 nets routed again around held wiring | `git checkout e699e98`, then `make signoff` from an empty `build/` (both configurations) |
+| 1.3.1 | 1df97da | every stage from an empty `build/` in one clone of 0fc1d8a, moved during global route to later commits with the same stage inputs; the hold ECOs on `scan_en` and the views at aa58c22, the sign-offs at b20ed87 (`gemv_slice`) and 1df97da (`gemv_slice_overrun`) | `scan_en` timed in `shift`, one delay cell ahead of its buffer on both layouts, the stage runner hashing every sourced file and setting | `git checkout 1df97da`, then `make signoff` from an empty `build/` (both configurations) |
 
 Every release is rebuilt from its commit alone. The layout stages run at
 `LAYOUT_THREADS` = 12 whatever the machine, since the placer, the tree builder,
@@ -203,23 +225,33 @@ and every Liberty table within 1 ps.
 
 ### Build time
 
-Measured on the release 1.2 run, `make eco THREADS=4` and then `make signoff
-SIGNOFF_ARGS=--record THREADS=4` in the same clone from an empty `build/`
-(record *Release 1.2*), minutes:
+Measured on the release 1.3.1 run in one clone from an empty `build/`, the
+layout stages at `LAYOUT_THREADS` = 12 and the rest at `THREADS` = 4 (record
+*Release 1.3.1*), against the release 1.2 run, minutes:
 
-| Step | Release 1.1 | Release 1.2 |
+| Step | Release 1.2 | Release 1.3.1 |
 |---|---|---|
-| synthesis | 3.1 | 4.2 |
-| floorplan and placement | 9.0 | 9.8 |
-| clock tree, with its repair and the balance step | 14.3 | 17.4 |
-| global route, with setup and hold repair | 43.2 | 63.0 |
-| detailed route | 43.6 | 40.9 |
-| final database and GDS | 4.8 | 4.5 |
-| ECO stage: branch hold cells out, setup sizing, hold repair and every signal net routed again | 48.0 | 53.2 |
-| views (`make handoff`) | 12.5 | 25.4 |
-| sign-off (`signoff run -j 8 --record`) | 29.3 | 25.0 |
-| the project's scripts | 12.2 | 12.6 |
-| total | 220.2 (3 h 40 min) | 256.0 (4 h 16 min) |
+| synthesis | 4.2 | 3.6 |
+| floorplan and placement | 9.8 | 8.3 |
+| clock tree, with its repair and the balance step | 17.4 | 15.6 |
+| global route, with setup and hold repair | 63.0 | 51.5 |
+| detailed route | 40.9 | 36.5 |
+| final database and GDS | 4.5 | 4.4 |
+| ECO stage: branch hold cells out, setup sizing, hold repair and every signal net routed again | 53.2 | 42.2 |
+| code_overrun ECO (beside the next rows) | none | 15.8 |
+| hold ECO on `scan_en`, each layout | none | 8.5 and 8.3 |
+| views (`make handoff`), each configuration | 25.4 | 13.5 and 15.8 |
+| sign-off (`signoff run --record`), each configuration | 25.0 | 28.6 and 26.3 |
+| the project's scripts, each configuration | 12.6 | about 10 and 10 |
+| total, from the empty `build/` to the last result | 256.0 (4 h 16 min) | 279.8 (4 h 40 min), both configurations |
+
+The release 1.3.1 steps ran side by side where their inputs allowed, as
+separate commands in one clone: the layout stages and the code_overrun ECO
+(`make -j2 overrun-eco`, 13:12 to 16:10), the hold ECO of the release 1.2
+layout beside the code_overrun ECO, then `make signoff-base` and `make
+overrun-signoff`, the two halves of `make signoff`. Each configuration's
+sign-off ran a second time after a fix of its configuration (record *Release
+1.3.1*), and its last run ended at 17:52.
 
 Another thread count gives another layout, so keep `LAYOUT_THREADS` at 12.
 A `signoff run --release` takes about as long again as the sign-off step.
