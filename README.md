@@ -171,8 +171,8 @@ Build time). Figures from the release 1.3.1 run (record *Release 1.3.1*):
 
 | Figure | Release 1.3 | Release 1.3.1 |
 |---|---|---|
-| scan and test enables with setup and hold in sign-off's `shift` timing | 0 | 12,473 of 12,473, at SS, TT and FF |
-| hold of `scan_en`'s paths at SS, TT and FF | not timed | +75.5, +40.4 and +23.4 ps (both layouts alike) |
+| scan and test enables with setup and hold in sign-off's `shift` timing | 0 | all 12,473 at SS, TT and FF (12,476 on the release 1.3 layout) |
+| hold of `scan_en`'s paths at SS, TT and FF | not timed | +75.5, +40.4 and +23.4 ps (+75.3, +40.7 and +23.0 ps on the release 1.3 layout) |
 | setup of `scan_en`'s paths at SS | not timed | +3.88 ns |
 | hold ECO on `scan_en`: cells added / moved / nets rerouted | none | 1 / 0 / 2 on each layout (`frozen` of `gemv_slice`) |
 | `signoff run signoff/gemv_slice.toml` | SIGNOFF PASS (release 1.2) | SIGNOFF PASS, 30 checks, `frozen` included |
