@@ -1033,11 +1033,8 @@ The ECO stage (``make overrun-eco``) runs on the release 1.2 final database:
 Late change: scan enable timing
 ===============================
 
-Release 1.3.1 times ``scan_en`` in ``shift`` (section Modes), where it was
-held at 1 by case analysis before. The case analysis left the scan enable of
-every scan flop and the test enable of every clock gate without a setup or
-hold check in either mode, and OpenSTA passed no clock through a gate whose
-test enable was held at 1, so ``shift`` timed the ungated registers alone.
+Release 1.3.1 times ``scan_en`` in ``shift`` (section Modes) and meets its
+hold with delay cells between the port and its buffer.
 
 Budget
 ------
@@ -1055,11 +1052,10 @@ Hold on scan_en
 ---------------
 
 The flow's constraints leave ``scan_en`` free with no input delay, so no repair
-step saw its pins. The port's buffer drives 41 scan enables directly, among
+step sees its pins. The port's buffer drives 41 scan enables directly, among
 them those of the pass-through output registers beside the port, which are
-clocked late. On the tree stage's database of release 1.2 their hold at FF
-read -65.3 ps with the new budget, the buffer's output reaching them 27 ps
-after the port.
+clocked late. Without delay cells their hold at FF misses under this budget
+(by 15.6 ps on the routed release 1.2 layout, record Release 1.3.1).
 
 ``make scan-enable-eco`` (``flow/scan_enable_eco.tcl``) mends it on the final
 database with one chain of delay cells (``HB4xp67``) between the port and its

@@ -231,8 +231,9 @@ after the hold ECO, and the checks that this release adds:
    every Liberty table of the release 1.3         within 0.90 ps        within 0.90 ps, but the FF ``shift``
    layout against the release 1.2 layout's                              setup arc of ``scan_en`` 2.0 ps:
                                                                         missed
-   ``make signoff``, both configurations          6 h 17 min            4 h 40 min in separate commands
-                                                                        (at most 5 h 15): met
+   ``make signoff``, both configurations          6 h 17 min            4 h 40 min in separate commands,
+                                                                        not timed as one ``make signoff``
+                                                                        (at most 5 h 15): open, listed
    =============================================  ====================  =====================================
 
 The ``scan_en`` arc differs because the three new flops of ``code_overrun``

@@ -181,7 +181,7 @@ Build time). Figures from the release 1.3.1 run (record *Release 1.3.1*):
 | release 1.3 layout: setup at SS in `func`, hold at FF in both modes, register skew, power, IR drop | +25.68 ps, +6.07 ps, 83.8 ps, 60.05 mW, 2.20% | the same |
 | touched paths of `code_overrun`: setup at SS, hold at FF in `func` and `shift` | +33.3, +14.4 and +16.4 ps | +33.3, +14.4 and +14.4 ps (`shift` now times the functional inputs of the scan flops too) |
 | timing models against the block, 17 points, both configurations | -4.4 to -0.8 ps | -4.4 to -0.8 ps at 187,272 port rows, among them `scan_en`'s row for each clock in `shift` |
-| `make signoff`, both configurations, from an empty `build/` | 6 h 17 min | 4 h 40 min as separate commands in one clone, each sign-off run twice (section Build time): met against 5 h 15 |
+| `make signoff`, both configurations, from an empty `build/` | 6 h 17 min | 4 h 40 min as separate commands in one clone, each sign-off run twice (section Build time); one `make signoff` was not timed, so the 5 h 15 target stays open (`signoff/pending`) |
 | CI | 20 min 30 s | 9 min 20 s in a clean clone of 27dd83d with an empty `HOME`, beside the `--release` run |
 
 ![The hold ECO on scan_en on the release 1.3 layout](runs/scan_enable_eco.png)
@@ -190,7 +190,9 @@ Build time). Figures from the release 1.3.1 run (record *Release 1.3.1*):
 layout, as in release 1.3, and now also `make overrun-check-views`: the
 comparison of the two layouts' views finds the `scan_en` setup arc of the FF
 `shift` model 2.0 ps apart, over its 1 ps, since the three new flops of
-`code_overrun` hang on `scan_en`'s tree. Both stand in `signoff/pending`.
+`code_overrun` hang on `scan_en`'s tree. Both stand in `signoff/pending`,
+as does the build time of both configurations, which no single `make
+signoff` has timed.
 
 ## Releases
 
@@ -243,7 +245,7 @@ layout stages at `LAYOUT_THREADS` = 12 and the rest at `THREADS` = 4 (record
 | views (`make handoff`), each configuration | 25.4 | 13.5 and 15.8 |
 | sign-off (`signoff run --record`), each configuration | 25.0 | 28.6 and 26.3 |
 | the project's scripts, each configuration | 12.6 | about 10 and 10 |
-| total, from the empty `build/` to the last result | 256.0 (4 h 16 min) | 279.8 (4 h 40 min), both configurations |
+| total, from the empty `build/` to the last result | 256.0 (4 h 16 min) | 279.8 (4 h 40 min), both configurations, as separate commands |
 
 The release 1.3.1 steps ran side by side where their inputs allowed, as
 separate commands in one clone: the layout stages and the code_overrun ECO
