@@ -101,6 +101,53 @@ The exceptions grew from 18 to 19 (the case analysis out, the two bounds of
 336 to 37,755: the other clock's arrival of ``scan_en`` reaches every scan and
 test enable, under those bounds and under the crossings' dropped hold.
 
+One make signoff
+----------------
+
+The run above built the layouts and signed them off in separate commands. A
+fresh clone of e21e694 (the documents of this release; no stage input differs
+from 1df97da) then ran one ``make signoff THREADS=4 LAYOUT_THREADS=12`` from
+an empty ``build/``, 18:42:59 to 22:05:39: 3 h 23 min (202.7 minutes), against
+at most 5 h 15 for both configurations (release 1.3) and 4 h for ``make
+signoff`` (release 1.2). CI ran beside it for its first 9 minutes, and
+nothing else. Stage times from the logs' and results' file times:
+
+.. table:: One make signoff, minutes
+
+   ===================================================  ========
+   Step                                                 Minutes
+   ===================================================  ========
+   synthesis, both variants                             2.8
+   floorplan and placement                              5.6
+   clock tree                                           9.8
+   global route                                         33.3
+   detailed route                                       30.0
+   final database and GDS                               3.2
+   ECO stage                                            36.7
+   code_overrun ECO                                     14.9
+   hold ECO on ``scan_en``, release 1.2 layout          7.7
+   hold ECO on ``scan_en``, release 1.3 layout          7.2
+   views, release 1.2 layout                            11.8
+   views, release 1.3 layout                            11.7
+   sign-off, ``gemv_slice``                             24.9
+   sign-off, ``gemv_slice_overrun`` (10.5 min on lock)  26.8
+   the project's scripts, each configuration            about 11 and 10.2
+   ===================================================  ========
+
+The GDS digests (``scripts/gds_digest.py``) equal those of the separate
+commands' run: the ECO stage a58bde4e... (release 1.2), ``cpc4_se``
+262b395d... and ``cpc4_overrun_se`` 7a945adc.... Both sign-offs passed and
+their record checks passed 16 of 16 items::
+
+    SIGNOFF PASS gemv_slice: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS gemv_slice_overrun: 31 passed; not applicable: antenna, rebuilt, levels
+
+``make signoff`` ended with status 2 on the two listed misses of the release
+1.3 layout, ``make setup-path-holds`` and the ``scan_en`` arc in ``make
+overrun-check-views`` (+1.999 ps at FF in ``shift``); every other script
+passed on both layouts, ``make check-views`` of each with every model within
+15 ps below the block at 187,272 port rows.
+
 scan_en in shift, before and after
 ----------------------------------
 
@@ -231,9 +278,8 @@ after the hold ECO, and the checks that this release adds:
    every Liberty table of the release 1.3         within 0.90 ps        within 0.90 ps, but the FF ``shift``
    layout against the release 1.2 layout's                              setup arc of ``scan_en`` 2.0 ps:
                                                                         missed
-   ``make signoff``, both configurations          6 h 17 min            4 h 40 min in separate commands,
-                                                                        not timed as one ``make signoff``
-                                                                        (at most 5 h 15): open, listed
+   ``make signoff``, both configurations          6 h 17 min            3 h 23 min as one command (at most
+                                                                        5 h 15): met
    =============================================  ====================  =====================================
 
 The ``scan_en`` arc differs because the three new flops of ``code_overrun``
@@ -243,10 +289,9 @@ stands in ``signoff/pending`` as ``compare_views_scan_en``.
 Not done and weaknesses
 -----------------------
 
-* ``make signoff`` did not run as one command from an empty ``build/``: the
-  layout make, the hold ECO of the release 1.2 layout and the two halves of
-  ``make signoff`` ran as separate commands in one clone, which moved between
-  commits with equal stage inputs.
+* The sign-offs of the one ``make signoff`` ran without ``--record``; the
+  record figures come from the separate commands' runs, which the one
+  command's record check matched (section One make signoff).
 * The flow's own constraints still leave ``scan_en`` without an input delay,
   so no repair step of the flow sees its pins; the hold ECO mends them after
   the layout. The ECO's check step times SS and FF, not TT; sign-off times

@@ -72,5 +72,6 @@ Records:
 * ``release_1_3_1.rst`` is release 1.3.1: ``scan_en`` timed in ``shift``, its
   scan and test enables counted in sign-off's timing before and after, the
   hold ECO on ``scan_en`` on both layouts, the stage runner's inputs shown
-  running a stage again, the stage times and the targets. ``signoff.csv`` now
-  holds both configurations' figures from that run.
+  running a stage again, the stage times and the targets, and one ``make
+  signoff`` of both configurations timed from an empty ``build/``.
+  ``signoff.csv`` now holds both configurations' figures from that run.

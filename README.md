@@ -85,7 +85,9 @@ Release 1.3.1 times `scan_en` in `shift`, so that every scan enable and
 clock-gate test enable has setup and hold there, and meets its hold with one
 delay cell (section Release 1.3.1). The project's constraint check no longer
 excuses the registers behind the clock gates in `shift`, and the stage runner
-hashes every file and setting that a stage reads.
+hashes every file and setting that a stage reads. One `make signoff` of both
+configurations from an empty `build/` took 3 h 23 min (section Build time),
+within release 1.2's 4 h and release 1.3's 5 h 15.
 
 Open, none of them a sign-off limit. Each missed target is listed in
 `signoff/pending` as the project's own row with its best figure:
@@ -103,9 +105,6 @@ Open, none of them a sign-off limit. Each missed target is listed in
 * Setup slack +25.9 ps at SS against the +27.1 ps of release 1.1. The worst
   paths run from `res_ready` to `u_result_queue.res_data`, where the input's
   hold delay now sits at the endpoint on the same path that its setup takes.
-* The full `make signoff` took 4 h 16 min against 4 h: global route spends
-  about 54 minutes in the hold repair, and the views take 25 minutes at 17
-  operating points.
 * The register skew is 87.7 ps at SS, 69.1 ps at TT and 66.5 ps at FF. Scaled
   by release 1.0's corner ratios, 100 ps at SS gives 69.7 ps at TT, which is
   met, and 55.7 ps at FF, which is not, because wire delay is a larger part of
@@ -181,7 +180,7 @@ Build time). Figures from the release 1.3.1 run (record *Release 1.3.1*):
 | release 1.3 layout: setup at SS in `func`, hold at FF in both modes, register skew, power, IR drop | +25.68 ps, +6.07 ps, 83.8 ps, 60.05 mW, 2.20% | the same |
 | touched paths of `code_overrun`: setup at SS, hold at FF in `func` and `shift` | +33.3, +14.4 and +16.4 ps | +33.3, +14.4 and +14.4 ps (`shift` now times the functional inputs of the scan flops too) |
 | timing models against the block, 17 points, both configurations | -4.4 to -0.8 ps | -4.4 to -0.8 ps at 187,272 port rows, among them `scan_en`'s row for each clock in `shift` |
-| `make signoff`, both configurations, from an empty `build/` | 6 h 17 min | 4 h 40 min as separate commands in one clone, each sign-off run twice (section Build time); one `make signoff` was not timed, so the 5 h 15 target stays open (`signoff/pending`) |
+| `make signoff`, both configurations, from an empty `build/` | 6 h 17 min | 3 h 23 min as one `make signoff` in a fresh clone of e21e694 (section Build time): met against 5 h 15 |
 | CI | 20 min 30 s | 9 min 20 s in a clean clone of 27dd83d with an empty `HOME`, beside the `--release` run |
 
 ![The hold ECO on scan_en on the release 1.3 layout](runs/scan_enable_eco.png)
@@ -190,9 +189,7 @@ Build time). Figures from the release 1.3.1 run (record *Release 1.3.1*):
 layout, as in release 1.3, and now also `make overrun-check-views`: the
 comparison of the two layouts' views finds the `scan_en` setup arc of the FF
 `shift` model 2.0 ps apart, over its 1 ps, since the three new flops of
-`code_overrun` hang on `scan_en`'s tree. Both stand in `signoff/pending`,
-as does the build time of both configurations, which no single `make
-signoff` has timed.
+`code_overrun` hang on `scan_en`'s tree. Both stand in `signoff/pending`.
 
 ## Releases
 
@@ -227,33 +224,36 @@ and every Liberty table within 1 ps.
 
 ### Build time
 
-Measured on the release 1.3.1 run in one clone from an empty `build/`, the
-layout stages at `LAYOUT_THREADS` = 12 and the rest at `THREADS` = 4 (record
-*Release 1.3.1*), against the release 1.2 run, minutes:
+Measured from an empty `build/`, the layout stages at `LAYOUT_THREADS` = 12
+and the rest at `THREADS` = 4, minutes: release 1.2's `make signoff`, the
+release 1.3.1 run as separate commands, and one `make signoff THREADS=4
+LAYOUT_THREADS=12` of both configurations in a fresh clone of e21e694
+(record *Release 1.3.1*, sections The run and One make signoff):
 
-| Step | Release 1.2 | Release 1.3.1 |
-|---|---|---|
-| synthesis | 4.2 | 3.6 |
-| floorplan and placement | 9.8 | 8.3 |
-| clock tree, with its repair and the balance step | 17.4 | 15.6 |
-| global route, with setup and hold repair | 63.0 | 51.5 |
-| detailed route | 40.9 | 36.5 |
-| final database and GDS | 4.5 | 4.4 |
-| ECO stage: branch hold cells out, setup sizing, hold repair and every signal net routed again | 53.2 | 42.2 |
-| code_overrun ECO (beside the next rows) | none | 15.8 |
-| hold ECO on `scan_en`, each layout | none | 8.5 and 8.3 |
-| views (`make handoff`), each configuration | 25.4 | 13.5 and 15.8 |
-| sign-off (`signoff run --record`), each configuration | 25.0 | 28.6 and 26.3 |
-| the project's scripts, each configuration | 12.6 | about 10 and 10 |
-| total, from the empty `build/` to the last result | 256.0 (4 h 16 min) | 279.8 (4 h 40 min), both configurations, as separate commands |
+| Step | Release 1.2 | Release 1.3.1, separate commands | Release 1.3.1, one `make signoff` |
+|---|---|---|---|
+| synthesis | 4.2 | 3.6 | 2.8 |
+| floorplan and placement | 9.8 | 8.3 | 5.6 |
+| clock tree, with its repair and the balance step | 17.4 | 15.6 | 9.8 |
+| global route, with setup and hold repair | 63.0 | 51.5 | 33.3 |
+| detailed route | 40.9 | 36.5 | 30.0 |
+| final database and GDS | 4.5 | 4.4 | 3.2 |
+| ECO stage: branch hold cells out, setup sizing, hold repair and every signal net routed again | 53.2 | 42.2 | 36.7 |
+| code_overrun ECO (beside the next rows) | none | 15.8 | 14.9 |
+| hold ECO on `scan_en`, each layout | none | 8.5 and 8.3 | 7.7 and 7.2 |
+| views (`make handoff`), each configuration | 25.4 | 13.5 and 15.8 | 11.8 and 11.7 |
+| sign-off (`signoff run`), each configuration | 25.0 | 28.6 and 26.3 | 24.9 and 26.8 |
+| the project's scripts, each configuration | 12.6 | about 10 and 10 | about 11 and 10.2 |
+| total, from the empty `build/` to the last result | 256.0 (4 h 16 min) | 279.8 (4 h 40 min), both configurations, as separate commands | 202.7 (3 h 23 min), both configurations, one command |
 
-The release 1.3.1 steps ran side by side where their inputs allowed, as
-separate commands in one clone: the layout stages and the code_overrun ECO
-(`make -j2 overrun-eco`, 13:12 to 16:10), the hold ECO of the release 1.2
-layout beside the code_overrun ECO, then `make signoff-base` and `make
-overrun-signoff`, the two halves of `make signoff`. Each configuration's
-sign-off ran a second time after a fix of its configuration (record *Release
-1.3.1*), and its last run ended at 17:52.
+`make signoff` runs its two halves side by side (`make -j2 signoff-base
+overrun-signoff`): after the ECO stage, the hold ECO of the release 1.2
+layout runs beside the code_overrun ECO, each configuration's views follow
+its hold ECO, and the two sign-off runs take turns, so the code_overrun
+layout's run waited 10.5 minutes for the other. The one-command run built
+the same layouts as the separate commands (equal GDS digests) in shorter
+stage times; it had the machine to itself after CI's first 9 minutes, where
+the separate commands shared it with that session's other runs.
 
 Another thread count gives another layout, so keep `LAYOUT_THREADS` at 12.
 A `signoff run --release` takes about as long again as the sign-off step.
